@@ -1,0 +1,161 @@
+###########################
+Seabreeze-TMO Design Review
+###########################
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding is a fault
+shown by a failing case, and each was fixed in the plan or answered with a
+reason. No target was relaxed. No covering test or run has been made yet.
+
+==============
+1 First review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A grid or line buffer read is issued in the cycle before
+       ``m_axis_tready`` falls. The stalled capture register misses the read
+       data, which the macro holds only until the next rising edge, and the
+       stage resumes on a stale or unknown word.
+     - high
+     - Each read data register is loaded in the cycle after its read whatever
+       ``advance`` is, through a separate clock gate, and holds the word until it
+       is taken. A read is issued only when the register is free.
+     - planned: ``m_axis_tready`` low for 1, 2 and 3 cycles in each phase of a
+       reduce pass and of a grid prefetch, and toggling each cycle, against
+       the model. A four-state run checks that no register loads an unknown
+       value after reset.
+   * - DR-2
+     - The plan centred the level 4 samples 15 pixels off their true position
+       (31 pixels at level 5), so the expand would shift the adaptation map
+       and disagree with the model.
+     - medium
+     - The specification states the centres. The last read of a row still
+       precedes its rewrite, and the expand sends three columns a beat so
+       that a column change between the two pixels of a beat is handled.
+     - planned: model comparison on a frame with a sharp bright and dark edge
+       and on a width that is not a multiple of 64, and an assertion that no
+       state word is written before its last read in a frame.
+   * - DR-3
+     - A stream reset, then a packet, then a start of frame. The packet was
+       dropped with the pixel beats, so the next frame ran with the old
+       geometry. A reset inside a packet left half-written shadow registers.
+     - high
+     - Only pixel beats are dropped until the next start of frame. Packets
+       are staged and copied to the shadow registers only when complete and
+       legal.
+     - planned: a stream reset followed by a packet and a start of frame, and
+       a reset at each beat of a packet.
+   * - DR-4
+     - Clearing the write pointer at a stream reset either changed the empty
+       flag inside the setup window of core flops or made the Gray pointer
+       jump several codes, so the core read stale words. A core reset left
+       ``s_axis_tready`` high for a few stream cycles.
+     - high
+     - A four-phase flush handshake empties the FIFO without a pointer jump.
+       After a core reset both pointers restart together, and
+       ``s_axis_tready`` is low whenever either domain is in reset.
+     - planned: each reset alone in mid-traffic at its minimum length and in
+       each cycle of a FIFO transfer, both together from a random start state,
+       an access in the first cycle after each reset, the same runs on the
+       netlist, and the crossings check.
+   * - DR-5
+     - A first frame cut short after a core reset left about half of the grid
+       rows unwritten. The next frame was no longer a first frame, so it read
+       those words and blended them into the state.
+     - medium
+     - A written flag for each grid row, cleared by a core reset and by a size
+       change. A row whose flag is clear reads as ``LA_DEFAULT`` and is
+       written without blending.
+     - planned: a first frame cut short, then a full frame, against the model,
+       and the same after a size change.
+   * - DR-6
+     - Narrowing the north row's gaps in rev B moved macros under north pins.
+       Supply pins drawn as whole straps shrank with the outline, and the
+       north row cleared the rev B edge by too little.
+     - high
+     - The north row is fixed in both revisions and the north pins sit over
+       its gaps only. The core is wide enough for the row to clear the rev B
+       edge. Rev B takes its area from the east region first, and the supply
+       pins are short shapes at the strap ends.
+     - planned: the floorplan check in both revisions and the pin comparison
+       of the two routed databases.
+   * - DR-7
+     - With the supply fed from north and south, current must run down met4,
+       which inside a macro row exists only in the gaps and macro rings, and
+       the middle rows come close to the drop limit.
+     - medium
+     - Supply pins and feed points at the west and east ends of the met5
+       straps.
+     - planned: the static IR analysis of the sign-off run with those feed
+       points, in both revisions.
+   * - DR-8
+     - Counted at their real area, the FIFO flops put region C1 well above its
+       density budget, and above any density that routes after repair.
+     - medium
+     - Region budgets from real cell areas after the first synthesis, a clock
+       gate for each FIFO word, and the decoder moved east or C1 enlarged if
+       C1 still starts too dense.
+     - planned: utilization of each region on the first placed database,
+       recorded with the runs.
+   * - DR-9
+     - The unused port 1 inputs of macros along the core boundary face the
+       edge and cannot be reached from inside the core, so their tie nets stay
+       open or ``csb1`` floats.
+     - medium
+     - A routing margin between die and core on every side, with the tie
+       cells in the nearest gap.
+     - planned: the routing and structure checks of the sign-off run.
+   * - DR-10
+     - The locked cell limit of twice the plan passes a netlist larger than
+       sign-off can handle on one machine.
+     - medium
+     - No change to the limit, because synthesis settings alone move the count
+       by half. The first synthesis count is recorded, and a count far above
+       the plan corrects the planned size before layout.
+     - planned: the cell count recorded at the first synthesis.
+
+===============
+2 Second review
+===============
+
+The second review of the plan, made after the fixes above, found the two
+cases listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A stream reset clears ``s_axis_tready`` asynchronously. The accept flag
+       sampled at the next edge can go metastable and advance the FIFO write
+       pointer by a wrong code.
+     - high
+     - The accept flag and the beat pass through two staging registers
+       without reset, and the FIFO is written only while a two-flop
+       synchronized copy of the stream reset shows it inactive.
+     - planned: the reset runs of the testbench.
+   * - 2
+     - A core reset alone dropped ``s_axis_tready`` asynchronously, between
+       stream clock edges, into an ISP that was still running.
+     - high
+     - The core reset is synchronized into ``s_axis_aclk``, and
+       ``s_axis_tready`` is lowered on that clock and acknowledged back to the
+       core before the internal core reset asserts.
+     - planned: a testbench run checking that ``s_axis_tready`` changes only
+       on ``s_axis_aclk`` edges during a core reset.

@@ -1,0 +1,10 @@
+###########################
+Seabreeze-TMO Documentation
+###########################
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

@@ -1,0 +1,875 @@
+###########################
+Seabreeze-TMO Specification
+###########################
+
+Seabreeze-TMO is the adaptive tone-mapping block of an endoscopy video
+processor. It receives demosaiced 12-bit RGB from the ISP front end on a 72-bit
+AXI4-Stream, two pixels per beat, and sends 10-bit RGB to the video encoder on
+a 64-bit AXI4-Stream with backpressure. Configuration arrives in the input
+stream as short packets in vertical blanking and takes effect at the next
+frame. The ports, their timing and the register fields are specified in the
+Seabreeze-TMO Interface.
+
+========
+1 Design
+========
+
+1.1 Function
+------------
+
+Every pixel is scaled by a Naka-Rushton photoreceptor response. The response
+is the luminance raised to a programmable exponent, divided by the same power
+of the luminance plus the power of a semisaturation constant. The constant
+follows the local adaptation luminance La, which is the bilinear expansion of
+two coarse grids at 1/32 and 1/64 of full resolution. Each grid cell tracks the
+mean luminance of its area with separate rates for brightening and darkening.
+A frame is mapped with the grid state left by earlier frames, and its own
+luminance then updates that state for the frames after it.
+
+1.2 Data flow
+-------------
+
+Input beats cross from the stream clock to the core clock in the input FIFO.
+The packet decoder takes configuration packets out of the stream and numbers
+the pixel beats by line and column. The luminance unit computes the luminance
+of both pixels of a beat, which then feeds two paths.
+
+The pixel path carries each beat through two lanes, one for each pixel, to the
+output stage. The grid path bins the luminance 2x2 and reduces it through five
+Gaussian stages to the 1/32 and 1/64 grids. Rows of those grids update the
+adaptation state. The expand reads the state one grid column ahead of the
+pixels and passes each lane the interpolated columns it needs.
+
+Two lanes (parameter ``LANES``, range 1 to 2, set to 2) carry two pixels per
+core cycle, or 212 Mpixel/s, against the 148.5 Mpixel/s of 1080p60 with
+blanking. A single lane cannot carry 1080p60.
+
+1.3 Implementation and revisions
+--------------------------------
+
+The block is one hard macro on sky130hd (sky130A), implemented flat as the
+single level ``seabreeze_tmo``. The RTL keeps one module for each unit.
+
+Two revisions are delivered. Rev A is the base outline. Rev B is the same
+netlist in an outline whose east edge moves west by 2.5% of the die width, to
+give the encoder a full-height strip. Only sizing and buffering by repair may
+change the rev B netlist, and its SRAMs may move. Its north, south and west
+pins stay where they are in rev A, in position, layer and size, and its east
+pins keep their order and spacing along the new edge.
+
+====================
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The units are listed below with their planned size at ``LANES`` = 2. The
+sizes are corrected from the first synthesis, and the function is kept.
+
+================ ====================================== ====== ==============================================
+Unit             Module                                  Cells Function
+================ ====================================== ====== ==============================================
+Input FIFO       ``tmo_input_fifo``                      3,000 crossing from the stream to the core clock
+Packet decoder   ``tmo_packet_decoder``                  2,000 packets, shadow and active registers, counters
+Luminance        ``tmo_luma``                            2,000 luminance of both pixels
+Pyramid          ``tmo_pyramid``, ``tmo_reduce`` x 5    15,000 2x2 binning, five reduce stages, line buffers
+Adaptation       ``tmo_adapt``                           2,500 state recursion on levels 4 and 5
+Expand           ``tmo_expand``                          2,000 grid prefetch and vertical interpolation
+Lane             ``tmo_lane`` x 2                       31,000 horizontal interpolation, log2, exp2, divide
+Output           ``tmo_output``                          1,000 skid entry, packing, port register
+Infrastructure   wrappers                                  500 synchronizers, clock gates, SRAM wrappers
+================ ====================================== ====== ==============================================
+
+The lane cell count is for each lane, and the planned total is 90,000 cells.
+
+2.2 Pipeline and latency
+------------------------
+
+The latency from the FIFO read to the output port register, without
+backpressure, must not exceed 26 core cycles. The budget is given below.
+
+====================================================== ======
+Step                                                   Cycles
+====================================================== ======
+FIFO read and unpack into the decoder output register       1
+Luminance                                                   2
+Lane input register (transit to the lanes)                  1
+Lane, output register included                             20
+Output port register                                        1
+Total                                                      25
+====================================================== ======
+
+The lane computes the horizontal interpolation and La, then the arithmetic of
+section 4, inside its 20 stages. The expand works beside this path from the
+pixel position, which is known ahead, so it adds no latency. One cycle is
+left in reserve.
+
+2.3 Backpressure
+----------------
+
+The only backpressure is ``m_axis_tready``, which arrives late in the core
+cycle (its budget is in the Seabreeze-TMO Interface, section 2). It drives
+only the output port register's load enable and the state flop of a one-entry
+skid buffer. Every earlier stage
+moves on the registered signal ``advance``, which is high while the skid entry
+is empty. When ``m_axis_tready`` is low while ``m_axis_tvalid`` is high, the
+beat that leaves the lanes in that cycle goes into the skid entry and
+``advance`` falls at the same clock edge. The pipeline then holds until the
+skid entry has been emptied into the port register.
+
+``advance`` enables the clock gates and stage enables of the lanes and the
+front end. The SRAM read data registers are the one exception. Each is loaded
+in the cycle after its read is issued whatever ``advance`` is, through a
+separate clock gate enabled by a registered read-issued flag. It then holds
+the word until the consuming stage takes it, and a new read is issued only
+when the register is free. A stall therefore loses no word in flight.
+
+================
+3 Number formats
+================
+
+In the table below, Uq.f is an unsigned value with q integer and f fraction
+bits, and Sq.f a two's complement value with a sign bit, q integer bits and f
+fraction bits.
+
+===================================== ======= ======================================
+Quantity                              Format  Range
+===================================== ======= ======================================
+Input colour channel R, G, B          U12.0   0 to 4095
+Luminance Y                           U12.0   1 to 4095
+Pyramid sample, state cell, La        U12.4   0 to 4095.9375
+Exponent n (``EXPONENT``)             U2.6    0 to 3.984375
+Sigma offset c (``SIGMA_OFFSET``)     S3.12   -8 to 7.999756
+Logarithm ``LOG2(v)``                 U5.12   0 to below 16
+Exponent argument d                   S4.12   -12 to 11.999756
+Mantissa pm of 2^d                    U1.15   1 to 2
+Power P = 2^d                         U12.12  2^-12 to below 2^12
+A = 1 + 2^d                           U13.12  below 2^13
+D = Y A                               U25.12  37 bits
+Reciprocal mantissa qm                U1.16   0.5 to 1
+Output colour channel                 U10.0   0 to 1023
+Rate codes ``RATE_UP``, ``RATE_DOWN`` U8.0    0 to 255
+===================================== ======= ======================================
+
+=================
+4 Lane arithmetic
+=================
+
+The reference model and the RTL implement the operations of this section
+bit for bit. Every shift of a signed value is arithmetic, so it rounds towards
+minus infinity. ``clamp(v, a, b)`` is ``min(max(v, a), b)``. Intermediate
+values are wide enough that nothing overflows.
+
+4.1 Luminance
+-------------
+
+The luminance of each pixel is::
+
+    Y = (54 R + 183 G + 19 B + 128) >> 8
+    Y = max(Y, 1)
+
+4.2 Tables
+----------
+
+Three tables of 65 entries (k = 0 to 64) are computed in exact real arithmetic
+and rounded to the nearest integer, ties away from zero. No ties occur.
+
+::
+
+    LT[k] = round(4096  * log2(1 + k/64))      LT[0] = 0,      LT[64] = 4096
+    ET[k] = round(32768 * 2^(k/64))            ET[0] = 32768,  ET[64] = 65536
+    RT[k] = round(65536 * 64 / (64 + k))       RT[0] = 65536,  RT[64] = 32768
+
+4.3 Logarithm
+-------------
+
+``LOG2(v)`` is defined for unsigned v with 1 <= v < 2^16::
+
+    e    = position of the leading one of v          (0 to 15)
+    m    = (v << (15 - e)) & 0x7FFF                  (15-bit fraction)
+    i    = m >> 9                                    (0 to 63)
+    f    = m & 0x1FF
+    frac = LT[i] + (((LT[i+1] - LT[i]) * f + 256) >> 9)
+    LOG2(v) = e * 4096 + frac
+
+4.4 Lane
+--------
+
+Each lane takes R, G and B (12 bits each), Y, La and the active ``EXPONENT``
+(n) and ``SIGMA_OFFSET`` (c), and computes::
+
+    La1  = max(La, 1)
+    lY   = LOG2(Y)
+    lLa  = LOG2(La1) - 4 * 4096                      (signed, La is U12.4)
+    ls   = lLa + c
+    diff = ls - lY
+    d0   = (n * diff) >>> 6
+    d    = clamp(d0, -12 * 4096, 12 * 4096 - 1)
+
+    di   = d >>> 12                                  (-12 to 11)
+    df   = d & 0xFFF
+    i    = df >> 6
+    f    = df & 0x3F
+    pm   = ET[i] + (((ET[i+1] - ET[i]) * f + 32) >> 6)
+    P    = (di >= 3) ? (pm << (di - 3)) : (pm >> (3 - di))
+    A    = 4096 + P
+    D    = Y * A
+
+    p    = position of the leading one of D          (12 to 36)
+    Dm   = (p >= 15) ? (D >> (p - 15)) : (D << (15 - p))
+    i    = (Dm >> 9) & 63
+    f    = Dm & 0x1FF
+    qm   = RT[i] - (((RT[i] - RT[i+1]) * f + 256) >> 9)
+    Rr   = (1023 * qm + 1024) >> 11
+    s    = p - 7                                     (5 to 29)
+
+    out_C = min(1023, (C * Rr + (1 << (s - 1))) >> s)      for C in R, G, B
+
+D / Y equals (Y^n + sigma^n) / Y^n with log2 sigma = log2 La + c, so each
+output channel is 1023 C times the response over Y. The one divide per pixel,
+the reciprocal of D, serves all three channels.
+
+========================
+5 Pyramid and adaptation
+========================
+
+All pyramid samples are U12.4. For a frame of W x H pixels, level k has w_k
+columns and h_k rows.
+
+5.1 Binning
+-----------
+
+Level 0 is the 2x2 mean. For input rows 2i and 2i + 1 and beat b, with Y0 and
+Y1 the luminance of the two pixels of the beat::
+
+    L0[i][b] = ((Y0 + Y1 of row 2i) + (Y0 + Y1 of row 2i+1)) << 2
+
+Level 0 has w0 = W/2 columns and h0 = H/2 rows, and the result is exact.
+
+5.2 Reduce
+----------
+
+Level k (1 to 5) is made from level k - 1 of w x h samples, with
+w_k = ceil(w/2) and h_k = ceil(h/2). Indices are clamped to the level, so
+X(i) = x[clamp(i, 0, w - 1)], and rows the same way within [0, h - 1]. Each
+stage filters a row horizontally before it is stored, then filters the stored
+rows vertically::
+
+    Hs[r][j] = (X(2j-2) + 4 X(2j-1) + 6 X(2j) + 4 X(2j+1) + X(2j+2) + 8) >> 4
+    Lk[j][c] = (Hs(2j-2) + 4 Hs(2j-1) + 6 Hs(2j) + 4 Hs(2j+1) + Hs(2j+2) + 8) >> 4
+
+The level sizes at the largest frame are given below.
+
+===================== ===== ===== ===== ===== ===== =====
+Level                     0     1     2     3     4     5
+===================== ===== ===== ===== ===== ===== =====
+Columns w_k             960   480   240   120    60    30
+Rows h_k                540   270   135    68    34    17
+===================== ===== ===== ===== ===== ===== =====
+
+5.3 Grid sample centres
+-----------------------
+
+Because the filters are centred on even rows and columns after the 2x2 bin,
+sample (r, c) of level k is centred on the input pixel position::
+
+    x = 2^(k+1) c + 0.5        y = 2^(k+1) r + 0.5
+
+Level 4 samples therefore sit at 32r + 0.5 and level 5 samples at 64r + 0.5,
+in rows and in columns alike. The expand of section 6 is built on these
+centres.
+
+5.4 Row production
+------------------
+
+Rows are produced in the order below, which also defines what a frame cut
+short leaves behind.
+
+* Row i of level 0 is produced when input row 2i + 1 is complete.
+* Row j of level k is produced when row 2j + 2 of level k - 1 is produced.
+* When all H lines of a frame have been received, the rows not yet produced
+  at all levels are produced in vertical blanking, level by level (the
+  flush).
+* When a start of frame cuts a frame short, there is no flush. Rows whose
+  trigger was never produced are not produced.
+
+In a complete frame, row r of level 4 is therefore produced after input row
+32r + 61, and row r of level 5 after input row 64r + 125. Rows whose trigger
+lies beyond the last line come from the flush.
+
+5.5 Adaptation recursion
+------------------------
+
+The state grids hold R4 x C4 cells at level 4 and R5 x C5 at level 5, with
+R = h_k and C = w_k of the current frame. Each grid row r has a written flag
+wf[r] (wf4[0..33] and wf5[0..16]). When row r of level 4 or 5 is produced with
+samples M[c], every cell c < C of that row is updated::
+
+    if wf[r] == 0:
+        S[r][c] = M[c]
+    else:
+        diff = M[c] - S[r][c]                                   (signed)
+        k    = (M[c] > S[r][c]) ? RATE_UP : RATE_DOWN
+        step = (|diff| * (k + 1) + 128) >> 8
+        S[r][c] = (M[c] > S[r][c]) ? S[r][c] + step : S[r][c] - step
+
+    wf[r] = 1
+
+The rates are those of the active configuration. The written flags are
+cleared by a core reset and by a size change, before the frame uses them. A
+row whose flag is clear reads as ``LA_DEFAULT`` and is written without
+blending, so a first frame cut short leaves no unwritten cell in use.
+
+5.6 Write-after-read margins
+----------------------------
+
+The state is updated in place, and all reads of a row in a frame must come
+before that row is rewritten. The expand reads row r of level 4 for the last
+time at input row 32r + 32, and the row is rewritten after input row
+32r + 61, a margin of 29 lines. At level 5 the last read is at input row
+64r + 64 and the rewrite after 64r + 125, a margin of 61 lines. The last rows
+of both grids are rewritten by the flush after the final line.
+
+=================================
+6 Expand and adaptation luminance
+=================================
+
+The expand reads each grid cell as::
+
+    G(r, c) = wf[r] ? S[r][c] : LA_DEFAULT
+
+with the state as it stood at the start of the frame. Row indices are clamped
+to [0, R - 1] and column indices to [0, C - 1] of the current frame, so that
+r0 = -1, for example, reads row 0. For the pixel at column x of line y::
+
+    qy = 2y - 1                 qx = 2x - 1                      (signed)
+
+    Level 4:  r0 = qy >>> 6     fy = (qy & 63) << 1
+              c0 = qx >>> 6     fx = (qx & 63) << 1
+    Level 5:  r0 = qy >>> 7     fy = qy & 127
+              c0 = qx >>> 7     fx = qx & 127
+
+    V(c) = (G(r0, c) * (128 - fy) + G(r0 + 1, c) * fy + 64) >> 7
+    H    = (V(c0) * (128 - fx) + V(c0 + 1) * fx + 64) >> 7
+
+    La   = (H4 + H5 + 1) >> 1
+
+The fractions fx and fy are 7 bits in units of 1/128. At level 4 the column
+c0 changes between pixels 32m and 32m + 1, which are the two pixels of one
+beat, and at level 5 the same holds for multiples of 64. The expand therefore
+sends both lanes three vertically interpolated columns for each level and
+beat, c0(x), c0(x) + 1 and c0(x) + 2 with clamped indices. Pixel x always uses
+the first two. Pixel x + 1 uses the last two when its select bit is set.
+
+==========
+7 Memories
+==========
+
+7.1 Instances
+-------------
+
+The eleven SRAMs are kit macros behind the wrappers ``tmo_sram_512x32`` and
+``tmo_sram_256x32``. The instances and their contents are listed below.
+
+======================= ======================================= ==================================================
+Instances               Macro                                   Contents
+======================= ======================================= ==================================================
+``u_lb0`` to ``u_lb3``  ``sky130_sram_2kbyte_1rw1r_32x512_8``   group A, the four stored rows of reduce stage 1
+                                                                and the binning row, interleaved by word
+``u_lb4`` to ``u_lb7``  ``sky130_sram_2kbyte_1rw1r_32x512_8``   group B, one stored row of each of reduce stages
+                                                                2 to 5
+``u_st0``, ``u_st1``    ``sky130_sram_2kbyte_1rw1r_32x512_8``   level 4 state, even and odd grid rows
+``u_st2``               ``sky130_sram_1kbyte_1rw1r_32x256_8``   level 5 state
+======================= ======================================= ==================================================
+
+Samples and state cells are 16 bits, two to a word. Each reduce stage reads
+its four stored rows, one from each macro of its group, in the same cycle
+into one vertical adder tree. The line buffers are inside ``tmo_pyramid`` and
+the state memories inside ``tmo_adapt``.
+
+7.2 Occupancy
+-------------
+
+The words used in each macro at the largest frame are derived below from the
+level sizes of section 5.2.
+
+======================= ============================================== ===== ========
+Macros                  Use                                            Words Capacity
+======================= ============================================== ===== ========
+``u_lb0`` to ``u_lb3``  one reduce 1 row (240) and a quarter of the      360      512
+                        binning row (120)
+``u_lb4`` to ``u_lb7``  one row each of reduce 2 to 5                    225      512
+                        (120 + 60 + 30 + 15)
+``u_st0``               17 even level 4 rows of 30 words                 510      512
+``u_st1``               17 odd level 4 rows of 30 words                  510      512
+``u_st2``               17 level 5 rows of 15 words                      255      256
+======================= ============================================== ===== ========
+
+7.3 State map
+-------------
+
+Cell c of a row is in the low half (bits 15:0) of its word when c is even and
+in the high half (bits 31:16) when c is odd. The word addresses are::
+
+    Level 4, row r even:  u_st0, word (r >> 1) * 30 + (c >> 1)
+    Level 4, row r odd:   u_st1, word (r >> 1) * 30 + (c >> 1)
+    Level 5:              u_st2, word r * 15 + (c >> 1)
+
+The row stride stays at 30 and 15 words for all frame widths.
+
+7.4 Port use and read timing
+----------------------------
+
+Only port 0 of each macro is used, and reads and writes share it. Port 1 is
+tied off with ``csb1`` high and ``clk1`` and ``addr1`` low. No macro reads and
+writes one address in the same cycle.
+
+The macros give read data after the falling clock edge, so ``dout0`` goes
+straight into a register beside the macro with no logic between. The kit has
+a typical timing view only. That path is planned to close with twice the
+view's clock-to-output, and figures that rest on it are estimates.
+
+==================================
+8 Configuration and frame geometry
+==================================
+
+8.1 Configuration
+-----------------
+
+A configuration packet of two beats sets all fields at once. The decoder
+collects a packet in a staging area, checks it at its last beat, and copies it
+into the shadow registers if it is whole and legal. The shadow registers
+become active when the next frame starts. The fields are listed below, and
+their bits, reset values, legal ranges and the acceptance rules are given in
+the Seabreeze-TMO Interface, section 4.
+
+================ ===================================================
+Field            Use
+================ ===================================================
+``WIDTH``        frame width W in pixels
+``HEIGHT``       frame height H in lines
+``LA_DEFAULT``   grid value of an unwritten row (section 6)
+``EXPONENT``     exponent n of the response (section 4.4)
+``SIGMA_OFFSET`` offset c of log2 sigma (section 4.4)
+``RATE_UP``      brightening rate code (section 5.5)
+``RATE_DOWN``    darkening rate code (section 5.5)
+================ ===================================================
+
+A size change is a frame start at which the active ``WIDTH`` or ``HEIGHT``
+changes. It clears the written flags before the frame uses the grid.
+
+8.2 Frame geometry
+------------------
+
+A line is W/2 beats, and beat b carries pixels 2b and 2b + 1. The start of
+frame flag marks the first beat of line 0. A new start of frame may arrive
+before H lines have been received, and the earlier frame is then cut short at
+that line boundary. Lines received after the H-th line of a frame are dropped,
+as are pixel beats that arrive after a reset before any start of frame. The
+stream rules that the design relies on are given in the Seabreeze-TMO
+Interface, section 3.3, and the legal ranges of W and H in section 4.1.
+
+==================
+9 Clocks and modes
+==================
+
+9.1 Clocks
+----------
+
+The two clocks are listed below. Each SDC clock takes the name of its port in
+both modes.
+
+=============== ===================== ================ ========================
+Clock           Functional period     Shift period     Relation
+=============== ===================== ================ ========================
+``core_clk``    9.434 ns (106 MHz)    40 ns (25 MHz)   core domain
+``s_axis_aclk`` 13.468 ns (74.25 MHz) 40 ns (25 MHz)   asynchronous to core
+=============== ===================== ================ ========================
+
+In this document T_c is the functional ``core_clk`` period and T_s the
+functional ``s_axis_aclk`` period. Setup uncertainty is 0.3 ns and hold
+uncertainty 0.05 ns in both modes, with 5% OCV derates on top. Setup and hold
+are signed off at ss_100C_1v60, hold also at ff_n40C_1v95, and power and IR
+drop at tt_025C_1v80.
+
+9.2 Modes
+---------
+
+The functional mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case
+analysis. The scan shift mode ``shift`` holds both at 1, and the tester drives
+both clock ports at the shift period. Each mode has a separate SDC.
+
+9.3 Clock domain crossing
+-------------------------
+
+The only crossings in the functional mode are in the input FIFO. It holds 16
+words of 75 bits (``tlast``, ``tuser`` and ``tdata``). Words are written on
+``s_axis_aclk`` through a clock gate for each word and read on ``core_clk``
+under the synchronized write pointer. The 5-bit Gray pointers cross in both
+directions through two-flop synchronizers (``tmo_sync``). Each crossing path
+is bounded by a maximum delay of one core period with clock latency ignored,
+and its hold check is cut. The reset and flush signals of section 10 cross in
+the same way.
+
+=========
+10 Resets
+=========
+
+10.1 Reset structure
+--------------------
+
+Each domain has an active-low reset port, ``s_axis_aresetn`` for the
+stream domain and ``core_rst_n`` for the core. Each internal reset asserts
+asynchronously and is released through a two-flop reset synchronizer
+(``tmo_reset_sync``) in that domain. Both clocks must run throughout a
+reset of either domain and until ``s_axis_tready`` rises again after it.
+
+The FIFO is not emptied by clearing a pointer across the crossing, because
+a Gray pointer that jumps by more than one code is misread on the other side.
+A stream reset alone empties it by a four-phase flush handshake, and a core
+reset restarts both pointers at zero together.
+
+On the stream side, the accept flag (``s_axis_tvalid`` and ``s_axis_tready``)
+and the beat pass through two staging registers that no reset clears. The
+FIFO word and the write pointer are written from the second stage only while
+a synchronized copy of ``s_axis_aresetn``, taken by two flops without reset,
+shows the reset inactive. ``s_axis_tready`` is a register. It is set only
+while the FIFO, with the words in it, the accepts still in the staging
+registers and a possible accept at the current edge, has room for one more
+beat, and no flush or core reset holds it low.
+
+10.2 Stream reset alone
+-----------------------
+
+A stream reset clears ``s_axis_tready`` at once. Writes stop once the
+synchronized copy shows the reset, and the write pointer keeps its value. The
+flush then runs in four phases:
+
+1. The stream side sets a flush request on ``s_axis_aclk`` after writes have
+   stopped. The request reaches the core through ``tmo_sync``.
+2. While the synchronized request is high, the core steps its read pointer
+   one word a cycle up to the synchronized write pointer, which discards all
+   unread words. The read pointer steps rather than jumps because it is a
+   Gray pointer as well. After at least three such cycles, and once the
+   pointers are equal, the core raises a flush acknowledge, which returns
+   through ``tmo_sync``.
+3. Once the stream reset has been released and the acknowledge is seen, the
+   stream side drops the request.
+4. The core drops the acknowledge when the request falls. When the stream
+   side sees the acknowledge fall, ``s_axis_tready`` may rise.
+
+The decoder discards any partial packet and drops pixel beats until the next
+start of frame, so the interrupted frame is cut short as in section 5.4.
+Configuration packets are accepted in the meantime. The active and shadow
+registers, the adaptation state and the written flags keep their values.
+
+10.3 Core reset alone
+---------------------
+
+A core reset is taken into the stream domain before it acts, so that
+``s_axis_tready`` changes only on ``s_axis_aclk`` edges:
+
+1. ``core_rst_n`` is synchronized into ``s_axis_aclk`` by two flops without
+   reset.
+2. When the synchronized copy is low, ``s_axis_tready`` is cleared at the
+   next ``s_axis_aclk`` edge.
+3. After two more stream cycles, in which the staging registers drain, the
+   stream side raises a quiet flag.
+4. The quiet flag reaches ``core_clk`` through ``tmo_sync``. Only then is the
+   internal core reset asserted, by a ``tmo_reset_sync`` fed with the port
+   reset gated by the synchronized quiet flag.
+
+Until step 4 the core runs on and can still deliver output beats. The
+internal core reset clears the configuration to its reset values, the
+pipeline, the skid entry, the decoder and the written flags, and holds
+``m_axis_tvalid`` low. Taken into the stream domain by a second
+``tmo_reset_sync``, it also clears the write pointer and the flush controller
+and holds ``s_axis_tready`` low until it is released. Both pointers therefore
+restart at zero. The quiet handshake flops have no reset, so a core reset
+completes whatever the state of the stream reset. After the release the
+stream side keeps ``s_axis_tready`` low until the core has seen the quiet flag
+fall again, so that a second core reset needs no gap after the first.
+
+After the release the decoder drops pixel beats until the next start of
+frame, and the first frame uses ``LA_DEFAULT`` wherever its grid rows are
+unwritten.
+
+10.4 Both resets together
+-------------------------
+
+When both resets are asserted, ``s_axis_tready`` falls at once through the
+stream reset, and the core reset proceeds as in section 10.3. The internal
+core reset clears the flush controller on both sides, so a flush that has
+started is abandoned and both pointers restart at zero. The two resets may be
+released in either order.
+
+10.5 Minimum reset lengths
+--------------------------
+
+A reset port must stay low long enough for the synchronizers and the
+handshake that it starts. The steps that set each minimum are given below.
+
+======================================================== ============= =======
+Step                                                     Clock         Periods
+======================================================== ============= =======
+**Stream reset**
+Capture by the unreset synchronizer at any phase, with   s_axis_aclk         2
+setup and hold met
+**Core reset**
+Two-flop synchronizer into the stream domain             s_axis_aclk         2
+``s_axis_tready`` cleared                                s_axis_aclk         1
+Staging registers drained, quiet flag set                s_axis_aclk         2
+Quiet flag crossing and synchronizer                     core_clk            3
+Internal core reset held, to avoid a runt pulse          core_clk            1
+======================================================== ============= =======
+
+The minimum lengths that follow are listed below. The flush handshake is not
+counted, because it completes after the stream reset is released.
+
+================================ ================ =====================
+Reset                            Minimum          At the nominal clocks
+================================ ================ =====================
+``s_axis_aresetn`` alone         2 T_s            26.9 ns
+``core_rst_n`` alone             5 T_s + 4 T_c    105.1 ns
+Both together                    5 T_s + 4 T_c    105.1 ns
+================================ ================ =====================
+
+A core reset shorter than its minimum may not reach the core at all, and
+then only lowers ``s_axis_tready`` for a few stream cycles. Any shorter pulse
+is outside this specification.
+
+10.6 Scan mode
+--------------
+
+With ``scan_mode`` at 1, all reset synchronizers are bypassed, and so is
+the core reset handshake. Each reset port then drives the reset of all flops
+in its domain directly.
+
+=======================
+11 Scan and clock gates
+=======================
+
+11.1 Scan
+---------
+
+The block has full scan in eight chains. Chain 7 holds the ``s_axis_aclk``
+flops and chains 0 to 6 share the ``core_clk`` flops evenly, so no chain
+mixes clocks. Chains start and end at the north edge. No chain ends on the
+first stage of a synchronizer, because that flop must drive only its second
+stage to keep the crossing clean. The SRAMs are not scanned. In the RTL
+``scan_out`` is zero, and the chains are stitched by location after the first
+global placement.
+
+11.2 Clock gates
+----------------
+
+Every clock gate is a ``sky130_fd_sc_hd__sdlclkp`` cell behind the wrapper
+``tmo_clock_gate``, with its test enable tied to ``scan_en`` so that it is
+transparent during shift. The gates are listed below. More may be added where
+a stage valid gives a useful enable.
+
+=================================== ====== =====================================
+Gate                                Count  Enable
+=================================== ====== =====================================
+Pyramid level (binning, reduce 1-5)      6 ``advance`` and the level's activity
+Lane                                     2 ``advance`` and the lane's valid
+FIFO word                               16 write of that word
+SRAM read data register                 11 registered read-issued flag
+=================================== ====== =====================================
+
+============
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+Utilization is the standard-cell area, without taps, fill and decap, over the
+core area less the macro footprints, measured on the scan netlist at the
+floorplan. The core is sized from it as follows.
+
+The ten 512-word macros are 683.1 x 416.54 um and the 256-word macro is 479.78
+x 397.5 um, 3.036 mm2 in all. The planned cells of section 2.1, at about 10.3
+um2 each, take 0.927 mm2, and at 54% they need 1.717 mm2 of free area, so the
+core is about 4.75 mm2. The height is fixed by four macro rows, two channels
+of 200 um and a gap of 14 um between the back-to-back middle rows::
+
+    4 x 416.54 + 2 x 200 + 14 = 2080.2 um
+
+The die adds a 15 um margin on every side, which holds no rows and gives
+routing access to the port 1 tie-off pins that face the core edge. The width
+follows from the north row, which must clear the rev B edge by 60 um. That
+row holds three 512-word macros and two 60 um gaps, 2169.3 um. Rev B removes
+2.5% of the die width W + 30 um, so::
+
+    W - 0.025 (W + 30) >= 2169.3 + 60
+    W >= 2287.2 um
+
+The core is therefore 2288 x 2080 um, close to the 1.1 to 1 aspect, and the
+die 2318 x 2110 um. Rev B removes 58 um from the east side, which puts the
+same cells at 58%. These figures are
+recomputed from the first synthesis. If the core comes out smaller at 54%,
+the macro rows are rearranged (for example with ``u_st0`` out of the north
+row) rather than the utilization lowered.
+
+12.2 Macro placement
+--------------------
+
+Every macro keeps port 0 towards a channel, in orientation R0 or MY with its
+pins south, or MX or R180 with its pins north. Neighbours in a row are
+mirrored so that their pin corners face the common 60 um gap, and outer edges
+sit flush with the core edge. Group A faces channel C1 and group B faces
+channel C2, so each vertical adder tree sits between the four macros it
+reads. The first floorplan is sketched below in core coordinates (um).
+
+::
+
+              north pins over the two gaps of the top row only
+         0          683   743        1426  1486        2169    2288
+    2080 +-----------+-----+-----------+-----+-----------+--------+
+         | u_lb0  MY | gap | u_lb1  R0 | gap | u_st0  R0 |        |
+    1664 +-----------+-----+-----------+-----+-----------+        |
+       W | C1  FIFO, decoder, luma, binning, reduce 1    lane 0   |
+    1464 +-----------+-----+-----------+-----+-------+            |
+         | u_lb2 R180| gap | u_lb3  MX | gap | u_st2 |  expand,   |
+    1047 +-----------+-----+-----------+-----+-------+  adapt,    | E
+    1033 +-----------+-----+-----------+                 output   |
+         | u_lb4  MY | gap | u_lb5  R0 |                          |
+     617 +-----------+-----+-----------+                          |
+         | C2  reduce 2 to 5                             lane 1   |
+     417 +-----------+-----+-----------+-----+-----------+        |
+         | u_lb6 R180| gap | u_lb7  MX | gap | u_st1  MX |        |
+       0 +-----------+-----+-----------+-----+-----------+--------+
+
+``u_st2`` faces C1 with its pins north. The input pins sit at the west mouth
+of C1. The lanes take the east region and the eastern halves of both
+channels, lane 0 to the north and lane 1 to the south, and the output
+register sits at the middle of the east edge.
+
+12.3 Region budget
+------------------
+
+Each region is budgeted as the area of the cells placed in it over its free
+area. From the first synthesis on, cell areas are the real ones (a scan flop
+is 26 to 36 um2), and no region may start above 60% in rev A or 63% in rev B.
+The first budget, from the planned counts at 10.3 um2 a cell, is given below.
+
+=========================================== ========= ============================= ====== =======
+Region                                      Free mm2  Logic                          Cells Density
+=========================================== ========= ============================= ====== =======
+C1 west of x = 860, with its row gaps            0.22 FIFO, decoder, luminance,     12,000     56%
+                                                      binning, reduce 1
+C2 west of x = 860, with its row gaps            0.22 reduce 2 to 5                 10,000     47%
+East of x = 860, east region, strips, gaps       1.27 lanes, adaptation, expand,    68,000     55%
+                                                      output
+=========================================== ========= ============================= ====== =======
+
+The C1 figure understates the load, because its 1,200 FIFO flops are much
+larger than an average cell. The FIFO words are therefore written through a
+clock gate for each word rather than through enable flops. If C1 still starts
+above 60%, the decoder moves east of x = 860 or C1 grows. Rev B takes its 0.12
+mm2 from the east region first, then from C2 and the gaps below C1.
+
+12.4 Pins
+---------
+
+The input stream pins are on the west edge at the mouth of C1, and the output
+stream pins are at the middle of the east edge. The clock, reset and scan
+pins are on the north edge above the two gaps of the north row only, because
+that row stays in place in both revisions and a pin over a macro could not be
+reached. The south edge has no signal pins. The project's floorplan check
+fails if a north pin lies over a macro in either revision, and a project
+script compares the pins of the two routed databases.
+
+============================
+13 Power grid and clock tree
+============================
+
+13.1 Power grid
+---------------
+
+Rails run on met1 along the cell rows. Straps run vertically on met4 over
+the standard-cell areas only, and horizontally on met5 across the whole core,
+macros included. The met5 straps connect through vias to the met4 ring of
+``vccd1`` and ``vssd1`` around each macro. Strap width and pitch are set in
+the power grid script and checked by the static IR analysis.
+
+The supply pins are short met5 shapes at the west and east ends of the met5
+straps, where the chip grid connects, and the same shapes are the feed points
+of the IR analysis. The north and south edges carry no feed, because only the
+outermost strap reaches them. In rev B the west pins stay exactly in place
+and the east pins move with the edge.
+
+The static drop must stay within 3% of the supply on each rail, with each
+SRAM counted at 8 mW. Signals route on met1 to met4 only.
+
+13.2 Clock tree
+---------------
+
+``core_clk`` enters at the north edge above a row gap and runs down that gap
+to a trunk in the two channels. The tree balances the flops and the SRAM
+clock pins, and each clock gate sits at the root of its branch.
+``s_axis_aclk`` has a small separate tree at the west mouth of C1.
+
+===============
+14 Verification
+===============
+
+14.1 Reference model
+--------------------
+
+The reference model implements sections 4 to 8 bit for bit and produces the
+expected output frames and adaptation state. It is written before the RTL,
+and the testbench compares the block against it.
+
+14.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification and
+the Seabreeze-TMO Interface by an engineer other than the RTL author. Its
+planned runs are listed below. None has run yet.
+
+============================== ====================================================================
+Run                            Checks
+============================== ====================================================================
+Frames                         sharp bright and dark edges, a width not a multiple of 64, legal
+                               extremes of size and configuration, against the model
+Workload                       sustained frames at the full input rate with ``m_axis_tready``
+                               high, giving the throughput figure and the activity for power
+Backpressure                   ``m_axis_tready`` low for 1, 2 and 3 cycles in each phase of a
+                               reduce pass and of a grid prefetch, and toggling every cycle
+Configuration                  a packet after each reset, a reset and a start of frame at each
+                               beat of a packet, malformed and illegal packets
+First frame                    a first frame cut short, then a full frame, also after a size change
+Resets                         each reset alone in mid-traffic and both together, at the minimum
+                               length of section 10.5, in each cycle of a FIFO transfer, from a
+                               random start state, with an access in the first cycle after each
+                               reset ends
+Stream ready                   ``s_axis_tready`` changes only on ``s_axis_aclk`` edges during a
+                               core reset
+Latency                        the budget of section 2.2, seen at the ports as the window of the
+                               Seabreeze-TMO Interface, section 5.3
+============================== ====================================================================
+
+The workload run measures output pixels per microsecond from the first to the
+last output transfer of a frame of at least 256 x 64 pixels, and must reach
+148.4 Mpixel/s. Assertions will check that no state word is written before its
+last read in a frame and that no register loads an unknown value after reset.
+
+14.3 Other checks
+-----------------
+
+A short four-state simulation will check that no control output is unknown
+after reset, and a scan shift simulation will pass a pattern through each
+chain. The testbench will also run on the netlists with random start states.
+Mutants will run from the first landing whose testbench passes, and coverage
+will be collected from RTL freeze on. The last netlist of the flow will be
+proven equal to the RTL, and the sign-off command will check timing,
+crossings, the power grid, DRC and LVS.
+
+14.4 Status
+-----------
+
+RTL freeze has not been declared. Results are recorded with the runs as they
+are made.
