@@ -21,7 +21,8 @@ module tmo_luma (
   output logic        luma_sof,
   output logic        luma_eol,
   output logic [9:0]  luma_x,
-  output logic [10:0] luma_y
+  output logic [10:0] luma_y,
+  output logic        busy
 );
 
   logic [18:0] red_blue [2];
@@ -77,6 +78,8 @@ module tmo_luma (
       y_q        <= pix_y;
     end
   end
+
+  assign busy = valid_q || luma_valid;
 
   // Stage 2
   always_ff @(posedge clk or negedge rst_n) begin

@@ -66,8 +66,10 @@ module tmo_packet_decoder (
   logic [10:0]   frame_height;
   logic          last_line;
   logic          packet_good;
+  logic          announce;
 
   packet_state_t packet_state_q;
+  logic          armed_q;
   logic          wait_sof_q;
   logic [9:0]    x_q;
   logic [10:0]   y_q;
@@ -92,9 +94,26 @@ module tmo_packet_decoder (
   assign beat_sof    = fifo_data[72] && !fifo_data[73];
   assign beat_data   = fifo_data[71:0];
 
+  // Frame start in two steps
+  // A start of frame first waits for the grids to finish the previous frame,
+  // then announces the frame with the new configuration without reading the
+  // beat, and is read once the expand has prefetched the frame's first columns.
+  assign announce = advance && !fifo_empty && beat_sof && !armed_q && grid_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_q <= 1'b0;
+    end else if (fifo_flush) begin
+      armed_q <= 1'b0;
+    end else if (announce) begin
+      armed_q <= 1'b1;
+    end else if (emit && beat_sof) begin
+      armed_q <= 1'b0;
+    end
+  end
+
   // Read decision
-  // A start of frame also waits for the grids to finish the previous frame.
-  assign pixel_ready = expand_ready && (!beat_sof || grid_idle);
+  assign pixel_ready = expand_ready && (!beat_sof || (armed_q && !frame_start));
   assign drop_pixel  = !beat_config && !beat_sof && wait_sof_q;
   assign fifo_read   = advance && !fifo_empty && (beat_config || drop_pixel || pixel_ready);
 
@@ -106,7 +125,7 @@ module tmo_packet_decoder (
   // Beat position
   assign beat_x       = beat_sof ? 10'd0 : x_q;
   assign beat_y       = beat_sof ? 11'd0 : y_q;
-  assign frame_height = beat_sof ? shadow_height_q : cfg_height;
+  assign frame_height = cfg_height;
   assign last_line    = (beat_y == frame_height - 11'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,7 +209,7 @@ module tmo_packet_decoder (
       cfg_sigma_offset <= RESET_SIGMA_OFFSET;
       cfg_rate_up      <= RESET_RATE;
       cfg_rate_down    <= RESET_RATE;
-    end else if (emit && beat_sof) begin
+    end else if (announce) begin
       cfg_width        <= shadow_width_q;
       cfg_height       <= shadow_height_q;
       cfg_la_default   <= shadow_la_default_q;
@@ -201,15 +220,17 @@ module tmo_packet_decoder (
     end
   end
 
-  // Single-cycle pulses, not held through a stall
+  // Frame start pulses, held until an advancing cycle takes them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start <= 1'b0;
       size_change <= 1'b0;
-    end else begin
-      frame_start <= emit && beat_sof;
-      size_change <= emit && beat_sof
-                     && (shadow_width_q != cfg_width || shadow_height_q != cfg_height);
+    end else if (announce) begin
+      frame_start <= 1'b1;
+      size_change <= (shadow_width_q != cfg_width) || (shadow_height_q != cfg_height);
+    end else if (advance) begin
+      frame_start <= 1'b0;
+      size_change <= 1'b0;
     end
   end
 

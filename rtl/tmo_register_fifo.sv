@@ -59,7 +59,7 @@ module tmo_register_fifo #(
   assign empty    = (count == '0);
 
   // Occupancy checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == (POINTER_BITS+1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
 
 endmodule

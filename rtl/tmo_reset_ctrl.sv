@@ -88,7 +88,9 @@ module tmo_reset_ctrl (
   assign ready_hold = !core_active_stream || drain_q[1] || quiet_echo;
 
   // Internal core reset
-  assign core_reset_request_n = core_rst_n || (!quiet_core && !scan_mode);
+  // With the stream side in reset too, tready is already low, so the core
+  // reset asserts at once (power-up asserts both).
+  assign core_reset_request_n = core_rst_n || (!quiet_core && !scan_mode && stream_reset_n);
 
   tmo_reset_sync u_core_reset_sync (
     .clk       (core_clk),
