@@ -61,15 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=stall_sweep",
-      "+test=config +seed=5",
+      "+test=config",
       "+test=first_frame",
-      "+test=stream_reset +seed=7",
-      "+test=core_reset +seed=11",
+      "+test=stream_reset",
+      "+test=core_reset",
       "+test=reset_sweep",
       "+test=packet_reset",
-      "+test=reset_random +seed=13"
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
