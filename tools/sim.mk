@@ -16,7 +16,7 @@ $(SIM_DIR)/bench.f: design.json scripts/sim_filelist.py
 
 $(SIM_DIR)/latency.f: design.json scripts/sim_filelist.py
 	mkdir -p $(SIM_DIR)
-	python3 scripts/sim_filelist.py tests/latency_tb.sv > $@
+	python3 scripts/sim_filelist.py model/tmo_model_pkg.sv tests/latency_tb.sv > $@
 
 # one bench run, e.g. make sim TEST="+test=stalls +seed=2"
 sim: $(SIM_DIR)/bench.f
@@ -35,4 +35,9 @@ latency: $(SIM_DIR)/latency.f
 	$(SIM) sim -f $< --top latency_tb --seed $(SIM_SEED) +period_ns=$(CORE_NS) | tee $(SIM_DIR)/latency.log
 	grep -q "LATENCY PASS" $(SIM_DIR)/latency.log
 
-.PHONY: sim sim-all latency
+# the same test against a limit below the design's latency, which must fail
+latency-bad: $(SIM_DIR)/latency.f
+	! $(SIM) sim -f $< --top latency_tb --seed $(SIM_SEED) +period_ns=$(CORE_NS) +latency_limit=24 > $(SIM_DIR)/latency_bad.log 2>&1
+	grep "LATENCY FAIL" $(SIM_DIR)/latency_bad.log
+
+.PHONY: sim sim-all latency latency-bad
