@@ -7,7 +7,9 @@ module tmo_sync #(
   parameter bit HAS_RESET = 1'b1
 ) (
   input  logic             clk,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -27,7 +29,6 @@ module tmo_sync #(
         end
       end
     end else begin : g_no_reset
-      // rst_n is unused here on purpose.
       always_ff @(posedge clk) begin
         sync_stage1_q <= d;
         sync_stage2_q <= sync_stage1_q;
