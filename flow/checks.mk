@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# checks.mk : region density and pin checks on the layout
+# ---------------------------------------------------------------------------
+
+CHECKS_DIR = $(BUILD)/checks
+LAYOUT_TCL = openroad -no_init -no_splash -exit
+HIDE_INFO  = grep -v '^\[INFO'
+
+.PHONY: check-regions check-regions-bad pin-report pin-report-bad
+
+# ---------------------------------------------------------------------------
+# Region density
+# ---------------------------------------------------------------------------
+REGION_DEF   ?= $(FLOW_RESULTS)/3_place.def
+REGION_LIMIT ?= 60
+REGION_DIR    = $(CHECKS_DIR)/regions
+
+region_check = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(1) CHECK_LIMIT=$(REGION_LIMIT) \
+  $(LAYOUT_TCL) flow/check_regions.tcl > $(2) 2>&1
+
+check-regions: $(FLOW_WORK)/place.done
+	mkdir -p $(REGION_DIR)
+	$(call region_check,$(REGION_DEF),$(REGION_DIR)/regions.log) || ($(HIDE_INFO) $(REGION_DIR)/regions.log; false)
+	$(HIDE_INFO) $(REGION_DIR)/regions.log
+
+# The broken copy stacks every cell of the expand on the places of the input
+# FIFO's cells, which pushes the region of group A over the limit.
+check-regions-bad: $(FLOW_WORK)/place.done
+	mkdir -p $(REGION_DIR)
+	awk 'NR == FNR { if ($$1 == "-" && $$2 ~ /^u_input_fifo\./ && match($$0, /PLACED \( -?[0-9]+ -?[0-9]+ \)/)) \
+	       places[count++] = substr($$0, RSTART, RLENGTH); next } \
+	     $$1 == "-" && $$2 ~ /^u_expand\./ && count > 0 { moved += sub(/PLACED \( -?[0-9]+ -?[0-9]+ \)/, places[moved % count]) } \
+	     { print } \
+	     END { print moved " cells of u_expand moved" > "/dev/stderr"; exit !moved }' \
+	  $(REGION_DEF) $(REGION_DEF) > $(REGION_DIR)/moved.def
+	! $(call region_check,$(REGION_DIR)/moved.def,$(REGION_DIR)/regions_bad.log)
+	$(HIDE_INFO) $(REGION_DIR)/regions_bad.log
+	grep -q "^REGIONS FAIL" $(REGION_DIR)/regions_bad.log
+
+# ---------------------------------------------------------------------------
+# Pin placement
+# ---------------------------------------------------------------------------
+# The table is what the comparison between revisions reads. PIN_DEF may be
+# the routed DEF as well.
+PIN_DEF    ?= $(FLOW_RESULTS)/3_place.def
+PIN_DIR     = $(CHECKS_DIR)/pins
+PIN_REPORT ?= $(PIN_DIR)/$(basename $(notdir $(PIN_DEF))).pins.txt
+
+pin_check = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(1) PIN_REPORT=$(2) \
+  $(LAYOUT_TCL) flow/pin_report.tcl > $(3) 2>&1
+
+pin-report: $(FLOW_WORK)/place.done
+	mkdir -p $(PIN_DIR)
+	$(call pin_check,$(PIN_DEF),$(PIN_REPORT),$(PIN_DIR)/pins.log) || ($(HIDE_INFO) $(PIN_DIR)/pins.log; false)
+	$(HIDE_INFO) $(PIN_DIR)/pins.log
+
+# The broken copy moves m_axis_tvalid to the west edge at the same height.
+pin-report-bad: $(FLOW_WORK)/place.done
+	mkdir -p $(PIN_DIR)
+	awk '$$1 == "-" && $$2 == "m_axis_tvalid" { inside = 1 } \
+	     inside && $$2 == "LAYER" { half_width = $$9 } \
+	     inside && ($$2 == "FIXED" || $$2 == "PLACED") { $$4 = half_width; inside = 0; moved = 1 } \
+	     { print } \
+	     END { exit !moved }' \
+	  $(PIN_DEF) > $(PIN_DIR)/moved.def
+	! $(call pin_check,$(PIN_DIR)/moved.def,$(PIN_DIR)/moved.pins.txt,$(PIN_DIR)/pins_bad.log)
+	$(HIDE_INFO) $(PIN_DIR)/pins_bad.log
+	grep -q "^PINS FAIL" $(PIN_DIR)/pins_bad.log
