@@ -9,7 +9,9 @@ JOBS    ?= 4
 
 include tools/sim.mk
 include flow/flow.mk
+include flow/checks.mk
 include tools/scan.mk
+include tools/xcheck.mk
 
 .DEFAULT_GOAL := test
 
@@ -32,7 +34,7 @@ early: $(FLOW_WORK)/place.done
 # Landing test: what CI runs
 # ---------------------------------------------------------------------------
 test:
-	scripts/run_tests.sh function latency place check-floorplan early
+	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
