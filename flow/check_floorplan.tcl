@@ -1,0 +1,298 @@
+# ---------------------------------------------------------------------------
+# check_floorplan.tcl : floorplan and scan targets on a DEF
+# ---------------------------------------------------------------------------
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set stage $::env(CHECK_STAGE)
+set failures 0
+
+proc check {passed message} {
+  upvar failures failures
+  if {$passed} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  upvar dbu dbu
+  return [expr {$value / double($dbu)}]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+# ---------------------------------------------------------------------------
+# Cells and macros
+# ---------------------------------------------------------------------------
+set macros {}
+set cells  {}
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE" && ![regexp {(fill|decap|tapvpwrvgnd)} [$master getName]]} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+puts [format "core %.2f x %.2f um, %d macros, %d cells of %.0f um2" \
+  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [llength $macros] [llength $cells] $cell_area]
+puts [format "utilization %.2f%% of the core less the macros" $utilization]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+check [expr {[llength $macros] == 11}] "11 SRAMs"
+check [expr {$core_x0 - [microns [$die xMin]] >= 15.0 && $core_y0 - [microns [$die yMin]] >= 15.0 &&
+             [microns [$die xMax]] - $core_x1 >= 15.0 && [microns [$die yMax]] - $core_y1 >= 15.0}] \
+  "a margin of 15 um or more between die and core"
+if {$stage eq "floorplan"} {
+  check [expr {abs($utilization - 54.0) <= 0.5}] [format "starting utilization %.2f%% within 0.5 of 54%%" $utilization]
+}
+
+# ---------------------------------------------------------------------------
+# Macro orientation and keep-outs
+# ---------------------------------------------------------------------------
+# Port 0 must face a channel: in front of its pins there must be 60 um of
+# core free of any other macro, on each edge that holds them.
+set clearance 60.0
+foreach macro $macros {
+  set name [$macro getName]
+  set orientation [$macro getOrient]
+  check [expr {$orientation in {R0 MY MX R180}}] "$name in $orientation, which keeps its pins on the long edges"
+
+  set box [$macro getBBox]
+  set x0 [microns [$box xMin]]
+  set y0 [microns [$box yMin]]
+  set x1 [microns [$box xMax]]
+  set y1 [microns [$box yMax]]
+  set edges {}
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(din0|dout0|addr0|wmask0|csb0|web0|clk0)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set px [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set py [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set gaps [dict create south [expr {$py - $y0}] north [expr {$y1 - $py}] west [expr {$px - $x0}] east [expr {$x1 - $px}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+    dict lappend edges $edge [list $px $py]
+  }
+  dict for {edge points} $edges {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    switch $edge {
+      south { set front [list [tcl::mathfunc::min {*}$xs] [expr {$y0 - $clearance}] [tcl::mathfunc::max {*}$xs] $y0] }
+      north { set front [list [tcl::mathfunc::min {*}$xs] $y1 [tcl::mathfunc::max {*}$xs] [expr {$y1 + $clearance}]] }
+      west  { set front [list [expr {$x0 - $clearance}] [tcl::mathfunc::min {*}$ys] $x0 [tcl::mathfunc::max {*}$ys]] }
+      east  { set front [list $x1 [tcl::mathfunc::min {*}$ys] [expr {$x1 + $clearance}] [tcl::mathfunc::max {*}$ys]] }
+    }
+    lassign $front fx0 fy0 fx1 fy1
+    set free [expr {$fx0 >= $core_x0 && $fy0 >= $core_y0 && $fx1 <= $core_x1 && $fy1 <= $core_y1}]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $macro &&
+          [microns [$other_box xMin]] < $fx1 && [microns [$other_box xMax]] > $fx0 &&
+          [microns [$other_box yMin]] < $fy1 && [microns [$other_box yMax]] > $fy0} {
+        set free 0
+      }
+    }
+    check $free "$name port 0 pins on its $edge edge face $clearance um of free core"
+  }
+}
+
+# No cell may stand in a macro's 2 um halo.
+if {$stage eq "place"} {
+  set intruders 0
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {[$cell_box xMax] > [$box xMin] - 2 * $dbu && [$cell_box xMin] < [$box xMax] + 2 * $dbu &&
+          [$cell_box yMax] > [$box yMin] - 2 * $dbu && [$cell_box yMin] < [$box yMax] + 2 * $dbu} {
+        incr intruders
+      }
+    }
+  }
+  check [expr {$intruders == 0}] "no cell within 2 um of a macro ($intruders found)"
+}
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+# The region budget splits the core at x = 860 um. West of it, channel 1
+# with its row gaps lies north of the core's middle and channel 2 south.
+if {$stage eq "place"} {
+  set split_x [expr {$core_x0 + 860.0}]
+  set split_y [expr {($core_y0 + $core_y1) / 2}]
+  set regions [dict create \
+    C1   [list $core_x0 $split_y $split_x $core_y1] \
+    C2   [list $core_x0 $core_y0 $split_x $split_y] \
+    east [list $split_x $core_y0 $core_x1 $core_y1]]
+  dict for {region bounds} $regions {
+    lassign $bounds x0 y0 x1 y1
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach macro $macros {
+      set box [$macro getBBox]
+      set overlap_x [expr {min($x1, [microns [$box xMax]]) - max($x0, [microns [$box xMin]])}]
+      set overlap_y [expr {min($y1, [microns [$box yMax]]) - max($y0, [microns [$box yMin]])}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        set free [expr {$free - $overlap_x * $overlap_y}]
+      }
+    }
+    set used 0.0
+    foreach cell $cells {
+      set box [$cell getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set used [expr {$used + [microns [$box getDX]] * [microns [$box getDY]]}]
+      }
+    }
+    set density [expr {100.0 * $used / $free}]
+    check [expr {$density <= 60.0}] [format "region %s at %.1f%% of %.3f mm2, 60%% at most" $region $density [expr {$free / 1e6}]]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# The north row is every macro whose top edge lies on the core's top edge.
+set north_row {}
+foreach macro $macros {
+  if {abs([microns [[$macro getBBox] yMax]] - $core_y1) < 0.01} {
+    lappend north_row $macro
+  }
+}
+
+set wrong_side {}
+set over_macro {}
+set high_layer {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x0 [microns [$box xMin]]
+      set x1 [microns [$box xMax]]
+      set y0 [microns [$box yMin]]
+      set y1 [microns [$box yMax]]
+      set sides [dict create west $x0 east [expr {[microns [$die xMax]] - $x1}] \
+                             south $y0 north [expr {[microns [$die yMax]] - $y1}]]
+      set side [lindex [lsort -real -stride 2 -index 1 $sides] 0]
+      switch -glob $name {
+        s_axis_* { set expected west }
+        m_axis_* { set expected east }
+        default  { set expected north }
+      }
+      if {$side ne $expected} {
+        lappend wrong_side "$name ($side)"
+      }
+      if {$side eq "north"} {
+        foreach macro $north_row {
+          set macro_box [$macro getBBox]
+          if {$x1 > [microns [$macro_box xMin]] && $x0 < [microns [$macro_box xMax]]} {
+            lappend over_macro "$name over [$macro getName]"
+          }
+        }
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > 4} {
+        lappend high_layer "$name ($layer)"
+      }
+    }
+  }
+}
+check [expr {[llength $wrong_side] == 0}] "stream inputs west, outputs east, clock, reset and scan north $wrong_side"
+check [expr {[llength $over_macro] == 0}] "no north pin over a macro of the north row $over_macro"
+check [expr {[llength $high_layer] == 0}] "signal pins on met1 to met4 $high_layer"
+
+# ---------------------------------------------------------------------------
+# Routing layers in the settings
+# ---------------------------------------------------------------------------
+set settings [open $::env(CHECK_SETTINGS)]
+set text [read $settings]
+close $settings
+check [regexp -line {^export MIN_ROUTING_LAYER\s*=\s*met1\s*$} $text] "MIN_ROUTING_LAYER is met1"
+check [regexp -line {^export MAX_ROUTING_LAYER\s*=\s*met4\s*$} $text] "MAX_ROUTING_LAYER is met4"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Every flop is a scan flop with its enable on scan_en, through buffers or
+# pairs of inverters. Once the chains are stitched, their scan data inputs
+# are connected.
+proc driven_by_port {net port} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {__(clk)?inv_} $master]} {
+      incr inversions
+    } elseif {![regexp {__(clk)?buf_} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set plain_flops 0
+set loose_enables 0
+set stitched 0
+foreach cell $cells {
+  set master [[$cell getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
+    incr plain_flops
+  }
+  if {[regexp {^sky130_fd_sc_hd__s(e?)df} $master]} {
+    set enable [[$cell findITerm SCE] getNet]
+    if {$enable eq "NULL" || ![driven_by_port $enable scan_en]} {
+      incr loose_enables
+    }
+    if {[[$cell findITerm SCD] getNet] ne "NULL"} {
+      incr stitched
+    }
+  }
+}
+check [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops plain)"
+check [expr {$loose_enables == 0}] "every scan enable reaches scan_en ($loose_enables do not)"
+if {$stitched == 0} {
+  puts "note  scan chains are not stitched yet"
+}
+
+if {$failures > 0} {
+  puts "$failures check(s) failed"
+  exit 1
+}
+puts "all checks passed"

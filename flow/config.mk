@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# config.mk : layout settings for seabreeze_tmo on sky130hd
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export DESIGN_NAME     = seabreeze_tmo
+export DESIGN_NICKNAME = seabreeze_tmo
+export PLATFORM        = sky130hd
+
+# WORK_HOME is the layout's work folder, build/flow/seabreeze_tmo.
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MACRO_VIEWS  := $(WORK_HOME)/macros
+KIT_LIBS     := $(PDK_ROOT)/sky130A/libs.ref
+
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/seabreeze_tmo_func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+export VERILOG_FILES = $(WORK_HOME)/synth/seabreeze_tmo.v
+
+# Runs repeat exactly only with a fixed thread count.
+export NUM_CORES = 8
+
+# ---------------------------------------------------------------------------
+# Libraries and macros
+# ---------------------------------------------------------------------------
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# The macro views are run-time copies: the Liberty without the 0.04 ns slew
+# limit on address and mask pins, and the LEF with a gate area on each input
+# so that antenna repair protects them.
+SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master)_TT_1p8V_25C.lib)
+
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS  = $(foreach master,$(SRAM_MASTERS),$(KIT_LIBS)/sky130_sram_macros/gds/$(master).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Die and core come from the synthesized cell area, worked out by
+# flow/floorplan.tcl after synthesis and kept in the file included here.
+-include $(WORK_HOME)/floorplan_size.mk
+
+export POST_SYNTH_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# The floorplan gives each SRAM its own port 1 tie in the nearest gap, so
+# the flow's own tie splitting is left out.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Taps come from the platform's script, a checkerboard at 14 um in rows cut
+# at the 2 um SRAM halos.
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H       = met3
+export IO_PLACER_V       = met2
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Cells and taps take about 60% of the free core, so the placer aims a
+# little above that and leaves the rest spread for repair and the tree.
+export PLACE_DENSITY = 0.65

@@ -1,0 +1,119 @@
+# ---------------------------------------------------------------------------
+# flow.mk : synthesis, floorplan and placement targets
+# ---------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_WORK   ?= build/flow/seabreeze_tmo
+FLOW_SYNTH   = $(FLOW_WORK)/synth
+FLOW_RESULTS = $(FLOW_WORK)/results
+MACRO_VIEWS  = $(FLOW_WORK)/macros
+KIT_LIBS     = $(PDK_ROOT)/sky130A/libs.ref
+
+ORFS_DIRS = \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+  LOG_DIR=$(abspath $(FLOW_WORK))/logs \
+  REPORTS_DIR=$(abspath $(FLOW_WORK))/reports \
+  OBJECTS_DIR=$(abspath $(FLOW_WORK))/objects
+
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC      = constraints/seabreeze_tmo_func.sdc
+SYNTH_NETLIST = $(FLOW_SYNTH)/seabreeze_tmo.v
+
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS    = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master)_TT_1p8V_25C.lib)
+SRAM_LEFS    = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place place-image check-floorplan FORCE
+
+# ---------------------------------------------------------------------------
+# Input stamps
+# ---------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# one of them changes, so a stage reruns on a change of content alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_WORK)/synth.inputs: FORCE | $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(SRAM_LIBS))
+
+$(FLOW_WORK)/floorplan.inputs: $(FLOW_WORK)/synth.done FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_LEFS))
+
+$(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.done FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk)
+
+# ---------------------------------------------------------------------------
+# SRAM views
+# ---------------------------------------------------------------------------
+# Run-time copies of the kit's views: the Liberty without its 0.04 ns slew
+# limit, and the LEF with a gate area on every input for antenna repair.
+$(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(KIT_LIBS)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(MACRO_VIEWS)/%.lef: $(KIT_LIBS)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+synth: $(FLOW_WORK)/synth.done
+
+$(FLOW_WORK)/synth.done: $(FLOW_WORK)/synth.inputs
+	@mkdir -p $(FLOW_SYNTH) $(FLOW_RESULTS)
+	$(run_synthesis)
+	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_synth.v
+	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp -p $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cat $(FLOW_SYNTH)/synth_units.txt
+	touch $@
+
+floorplan: $(FLOW_WORK)/floorplan.done
+
+$(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/floorplan.inputs
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+	$(call write_def,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_RESULTS)/2_floorplan.def)
+	head -4 $(FLOW_WORK)/floorplan_size.mk
+	touch $@
+
+place: $(FLOW_WORK)/place.done
+
+$(FLOW_WORK)/place.done: $(FLOW_WORK)/place.inputs
+	$(ORFS) do-place
+	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.def)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Placement picture and floorplan check
+# ---------------------------------------------------------------------------
+PLACE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_place.png
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+              $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+              $(SRAM_LEFS)
+
+place-image: $(PLACE_IMAGE)
+
+$(PLACE_IMAGE): $(FLOW_WORK)/place.done
+	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') \
+	  'read_def $(FLOW_RESULTS)/3_place.def' \
+	  'save_image -width 800 $(foreach hidden,Nets/Power Nets/Ground Layers/li1 Layers/met1,-display_option {$(hidden) false}) $@' \
+	  > $(FLOW_WORK)/place_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/place_image.tcl > $(FLOW_WORK)/place_image.log 2>&1
+
+check-floorplan: $(FLOW_WORK)/place.done
+	for stage in floorplan place; do \
+	  CHECK_LEFS="$(LAYOUT_LEFS)" \
+	  CHECK_DEF=$(FLOW_RESULTS)/$$( [ $$stage = floorplan ] && echo 2_floorplan || echo 3_place ).def \
+	  CHECK_STAGE=$$stage \
+	  CHECK_SETTINGS=flow/config.mk \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl || exit 1; \
+	done
