@@ -64,24 +64,28 @@ pins keep their order and spacing along the new edge.
 2.1 Units
 ---------
 
-The units are listed below with their planned size at ``LANES`` = 2. The
-sizes are corrected from the first synthesis, and the function is kept.
+The units are listed below with their size at ``LANES`` = 2, planned and as
+counted at the first synthesis (run 1 of the run records). The planned total
+was 90,000 cells. The first synthesis gave 46,229, mainly because each lane
+needs 9,500 cells rather than 31,000, so the planned size is corrected to the
+synthesized one and the function is kept.
 
-================ ====================================== ====== ==============================================
-Unit             Module                                  Cells Function
-================ ====================================== ====== ==============================================
-Input FIFO       ``tmo_input_fifo``                      3,000 crossing from the stream to the core clock
-Packet decoder   ``tmo_packet_decoder``                  2,000 packets, shadow and active registers, counters
-Luminance        ``tmo_luma``                            2,000 luminance of both pixels
-Pyramid          ``tmo_pyramid``, ``tmo_reduce`` x 5    15,000 2x2 binning, five reduce stages, line buffers
-Adaptation       ``tmo_adapt``                           2,500 state recursion on levels 4 and 5
-Expand           ``tmo_expand``                          2,000 grid prefetch and vertical interpolation
-Lane             ``tmo_lane`` x 2                       31,000 horizontal interpolation, log2, exp2, divide
-Output           ``tmo_output``                          1,000 skid entry, packing, port register
-Infrastructure   wrappers                                  500 synchronizers, clock gates, SRAM wrappers
-================ ====================================== ====== ==============================================
+================ ====================================== ======= ====== ==============================================
+Unit             Module                                 Planned  Cells Function
+================ ====================================== ======= ====== ==============================================
+Input FIFO       ``tmo_input_fifo``                       3,000  2,289 crossing from the stream to the core clock
+Packet decoder   ``tmo_packet_decoder``                   2,000    742 packets, shadow and active registers, counters
+Luminance        ``tmo_luma``                             2,000  1,122 luminance of both pixels
+Pyramid          ``tmo_pyramid``, ``tmo_reduce`` x 5     15,000 17,620 2x2 binning, five reduce stages, line buffers
+Adaptation       ``tmo_adapt``                            2,500  1,471 state recursion on levels 4 and 5
+Expand           ``tmo_expand``                           2,000  3,662 grid prefetch and vertical interpolation
+Lane             ``tmo_lane`` x 2                        31,000  9,498 horizontal interpolation, log2, exp2, divide
+Output           ``tmo_output``                           1,000    290 skid entry, packing, port register
+Infrastructure   reset control, top                         500     56 reset synchronizers and handshake
+================ ====================================== ======= ====== ==============================================
 
-The lane cell count is for each lane, and the planned total is 90,000 cells.
+The lane counts are for each lane (``u_lane1`` has 9,479). The pyramid and
+adaptation counts include their SRAM macros. The design holds 12,042 flops.
 
 2.2 Pipeline and latency
 ------------------------
@@ -690,28 +694,23 @@ core area less the macro footprints, measured on the scan netlist at the
 floorplan. The core is sized from it as follows.
 
 The ten 512-word macros are 683.1 x 416.54 um and the 256-word macro is 479.78
-x 397.5 um, 3.036 mm2 in all. The planned cells of section 2.1, at about 10.3
-um2 each, take 0.927 mm2, and at 54% they need 1.717 mm2 of free area, so the
-core is about 4.75 mm2. The height is fixed by four macro rows, two channels
-of 200 um and a gap of 14 um between the back-to-back middle rows::
+x 397.5 um, 3.036 mm2 in all. The first synthesis gives 0.614 mm2 of
+standard cells with scan flops, which at 54% needs 1.137 mm2 of free area, so
+the core is about 4.17 mm2. At the 1.1 to 1 aspect that is about 2136 um
+wide, narrower than a row of three 512-word macros with two 60 um gaps
+(2169.3 um). The rows are therefore rearranged rather than the utilization
+lowered: the north row holds ``u_lb0`` and ``u_lb1`` only, which must clear
+the rev B edge by a gap, and no row holds more than three macros. The core
+width follows from the widest row and the rev B strip of 2.5%::
 
-    4 x 416.54 + 2 x 200 + 14 = 2080.2 um
+    W >= (3 x 683.1 + 2 x 60) / 0.975 = 2224.9 um
 
-The die adds a 15 um margin on every side, which holds no rows and gives
-routing access to the port 1 tie-off pins that face the core edge. The width
-follows from the north row, which must clear the rev B edge by 60 um. That
-row holds three 512-word macros and two 60 um gaps, 2169.3 um. Rev B removes
-2.5% of the die width W + 30 um, so::
-
-    W - 0.025 (W + 30) >= 2169.3 + 60
-    W >= 2287.2 um
-
-The core is therefore 2288 x 2080 um, close to the 1.1 to 1 aspect, and the
-die 2318 x 2110 um. Rev B removes 58 um from the east side, which puts the
-same cells at 58%. These figures are
-recomputed from the first synthesis. If the core comes out smaller at 54%,
-the macro rows are rearranged (for example with ``u_st0`` out of the north
-row) rather than the utilization lowered.
+The height then follows from 54%. The core is 2225.0 x 1876.8 um (1.19 to 1),
+with two channels of 98 um and a gap of 14 um between the back-to-back middle
+rows, and the die adds a 15 um margin on every side (2255.4 x 1909.4 um). The
+margin holds no rows and gives routing access to the port 1 tie-off pins that
+face the core edge. The floorplan script computes these figures from the
+synthesized netlist on every run (``flow/floorplan.tcl``).
 
 12.2 Macro placement
 --------------------
@@ -721,31 +720,32 @@ pins south, or MX or R180 with its pins north. Neighbours in a row are
 mirrored so that their pin corners face the common 60 um gap, and outer edges
 sit flush with the core edge. Group A faces channel C1 and group B faces
 channel C2, so each vertical adder tree sits between the four macros it
-reads. The first floorplan is sketched below in core coordinates (um).
+reads. The floorplan is sketched below in core coordinates (um, rounded).
 
 ::
 
-              north pins over the two gaps of the top row only
-         0          683   743        1426  1486        2169    2288
-    2080 +-----------+-----+-----------+-----+-----------+--------+
-         | u_lb0  MY | gap | u_lb1  R0 | gap | u_st0  R0 |        |
-    1664 +-----------+-----+-----------+-----+-----------+        |
-       W | C1  FIFO, decoder, luma, binning, reduce 1    lane 0   |
-    1464 +-----------+-----+-----------+-----+-------+            |
-         | u_lb2 R180| gap | u_lb3  MX | gap | u_st2 |  expand,   |
-    1047 +-----------+-----+-----------+-----+-------+  adapt,    | E
-    1033 +-----------+-----+-----------+                 output   |
-         | u_lb4  MY | gap | u_lb5  R0 |                          |
-     617 +-----------+-----+-----------+                          |
-         | C2  reduce 2 to 5                             lane 1   |
-     417 +-----------+-----+-----------+-----+-----------+        |
-         | u_lb6 R180| gap | u_lb7  MX | gap | u_st1  MX |        |
-       0 +-----------+-----+-----------+-----+-----------+--------+
+              north pins over the gap and east of u_lb1 only
+         0          683   743        1426  1487        2170     2225
+    1877 +-----------+-----+-----------+---------------------------+
+         | u_lb0  MY | gap | u_lb1  R0 |  east region: lanes,      |
+    1460 +-----------+-----+-----------+  expand, adapt, output    |
+       W | C1  FIFO, decoder, luma, binning, reduce 1              |
+    1364 +-----------+-----+-----------+-----+-----------+---------+
+         | u_lb2 R180| gap | u_lb3  MX | gap | u_st0  MX |  strip  |
+     947 +-----------+-----+-----------+-----+-----------+         | E
+     933 +-----------+-----+-----------+-----+-------+             |
+         | u_lb4  MY | gap | u_lb5  R0 | gap | u_st2 |             |
+     517 +-----------+-----+-----------+-----+-------+-------------+
+         | C2  reduce 2 to 5                                       |
+     417 +-----------+-----+-----------+-----+-----------+         |
+         | u_lb6 R180| gap | u_lb7  MX | gap | u_st1  MX |  strip  |
+       0 +-----------+-----+-----------+-----+-----------+---------+
 
-``u_st2`` faces C1 with its pins north. The input pins sit at the west mouth
-of C1. The lanes take the east region and the eastern halves of both
-channels, lane 0 to the north and lane 1 to the south, and the output
-register sits at the middle of the east edge.
+``u_st0`` faces C1 and ``u_st1`` faces C2 with their pins north, and
+``u_st2`` faces C2 with its pins south. The input pins sit at the west mouth
+of C1. The output register sits at the middle of the east edge. If a later
+synthesis gives a core of 2286.5 um or more, the script returns to the plan's
+first arrangement with ``u_st0`` in the north row.
 
 12.3 Region budget
 ------------------
@@ -826,50 +826,53 @@ and the testbench compares the block against it.
 14.2 Testbench
 --------------
 
-The self-checking top-level testbench is written from this specification and
-the Seabreeze-TMO Interface by an engineer other than the RTL author. Its
-planned runs are listed below. None has run yet.
+The self-checking top-level testbench (``tb/seabreeze_tmo_tb.sv``) is written
+from this specification and the Seabreeze-TMO Interface by an engineer other
+than the RTL author. It sees the block only at its ports and compares every
+output word against the reference model. Its twelve runs are listed below.
 
 ============================== ====================================================================
 Run                            Checks
 ============================== ====================================================================
-Frames                         sharp bright and dark edges, a width not a multiple of 64, legal
-                               extremes of size and configuration, against the model
-Workload                       sustained frames at the full input rate with ``m_axis_tready``
-                               high, giving the throughput figure and the activity for power
-Backpressure                   ``m_axis_tready`` low for 1, 2 and 3 cycles in each phase of a
-                               reduce pass and of a grid prefetch, and toggling every cycle
-Configuration                  a packet after each reset, a reset and a start of frame at each
-                               beat of a packet, malformed and illegal packets
-First frame                    a first frame cut short, then a full frame, also after a size change
-Resets                         each reset alone in mid-traffic and both together, at the minimum
-                               length of section 10.5, in each cycle of a FIFO transfer, from a
-                               random start state, with an access in the first cycle after each
-                               reset ends
-Stream ready                   ``s_axis_tready`` changes only on ``s_axis_aclk`` edges during a
-                               core reset
-Latency                        the budget of section 2.2, seen at the ports as the window of the
-                               Seabreeze-TMO Interface, section 5.3
+``workload``                   frames of 256 x 64 at the full input rate with ``m_axis_tready``
+                               high and a sharp bright and dark edge, the throughput figure and
+                               the activity for power
+``backpressure`` (two seeds)   random ``m_axis_tready`` at several densities
+``stall_sweep``                ``m_axis_tready`` low for 1, 2 and 3 cycles from each of 64
+                               consecutive start cycles, then toggling every cycle
+``config``                     packets between frames and during a frame, size changes down to
+                               64 x 16, a width of 200, malformed and illegal packets
+``first_frame``                a first frame cut short after a core reset, then a full frame,
+                               and the same after a size change
+``stream_reset``               a stream reset alone in mid-traffic, then a packet and a start of
+                               frame, with an access in the first cycle after the reset
+``core_reset``                 a core reset alone in mid-traffic, ``s_axis_tready`` changing only
+                               on ``s_axis_aclk`` edges, the reset values afterwards
+``reset_sweep``                each reset alone and both together at their minimum lengths
+                               (section 10.5), started in each of 32 consecutive core cycles
+``packet_reset``               each reset at each beat of a configuration packet
+``reset_random`` (two seeds)   resets of random kind, time and length in random traffic
 ============================== ====================================================================
 
 The workload run measures output pixels per microsecond from the first to the
-last output transfer of a frame of at least 256 x 64 pixels, and must reach
-148.4 Mpixel/s. Assertions will check that no state word is written before its
-last read in a frame and that no register loads an unknown value after reset.
+last output transfer of the second frame and must reach 148.4 Mpixel/s. RTL
+assertions check that no state word is written before its last read in a
+frame and that no internal queue overflows.
 
 14.3 Other checks
 -----------------
 
-A short four-state simulation will check that no control output is unknown
-after reset, and a scan shift simulation will pass a pattern through each
-chain. The testbench will also run on the netlists with random start states.
-Mutants will run from the first landing whose testbench passes, and coverage
-will be collected from RTL freeze on. The last netlist of the flow will be
-proven equal to the RTL, and the sign-off command will check timing,
+The project's own checks are a latency test that counts core cycles from the
+FIFO read to the output port register, a four-state simulation in which no
+output is unknown after reset, and, on the layout, the floorplan, region
+density and pin checks. Each is seen to fail once on a deliberately bad
+input. Mutants run from the first landing whose testbench passes, and
+coverage is collected from RTL freeze on. The last netlist of the flow is to
+be proven equal to the RTL, and the sign-off command checks timing,
 crossings, the power grid, DRC and LVS.
 
 14.4 Status
 -----------
 
-RTL freeze has not been declared. Results are recorded with the runs as they
-are made.
+RTL freeze has not been declared. Results are recorded with the runs
+(``runs/``), and the README gives the measured figures against the targets.
