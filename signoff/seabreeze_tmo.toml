@@ -5,10 +5,15 @@ include = "signoff/seabreeze_tmo.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The stage is a variable so that a check can run on an earlier layout,
+# e.g. -D stage=3_place.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/seabreeze_tmo/results/1_synth.v"
-def   = "build/flow/seabreeze_tmo/results/6_final.def"
-gds   = "build/flow/seabreeze_tmo/results/6_final.gds"
+def   = "build/flow/seabreeze_tmo/results/$stage.def"
+gds   = "build/flow/seabreeze_tmo/results/$stage.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -24,13 +29,23 @@ sdc  = ["constraints/seabreeze_tmo_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
+# The layout was made with run-time copies of the kit's LEFs that give each
+# input pin a gate area, so that antenna repair protects the macro inputs.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/seabreeze_tmo/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/seabreeze_tmo/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# The SRAM views limit the slew at address and mask pins to 0.04 ns, which no
+# cell of the kit can drive. The pins are held to the SDC's limit instead.
+[[timing.macro_pin]]
+name   = ["*/addr0*", "*/wmask0*", "*/addr1*"]
+reason = "the SRAM views' 0.04 ns slew limit on address and mask pins is below what any kit cell drives"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -40,6 +55,36 @@ scheme = "reset"
 from   = ["core_rst_n", "s_axis_aresetn"]
 modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.u_core_reset_sync.sync_stage2_q", "u_reset_ctrl.u_stream_reset_sync.sync_stage2_q"]
+modes  = ["func"]
+reason = "the internal core reset clears the write side through a stream reset synchronizer, and the stream reset lets the core reset assert without the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.write_gray_q", "u_input_fifo.read_gray_q"]
+modes  = ["func"]
+reason = "Gray-coded FIFO pointers, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.flush_request_q", "u_input_fifo.flush_ack_q"]
+modes  = ["func"]
+reason = "four-phase flush handshake after a stream reset, each level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_ctrl.drain_q[1]", "u_reset_ctrl.u_quiet_sync.sync_stage2_q"]
+modes  = ["func"]
+reason = "core reset handshake: the stream side reports tready low and the staging drained, and the echo returns it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.g_word[*].word_q"]
+modes  = ["func"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
 # ---------------------------------------------------------------------------
 # Scan
