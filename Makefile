@@ -10,6 +10,7 @@ JOBS    ?= 4
 include tools/sim.mk
 include flow/flow.mk
 include flow/checks.mk
+include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
 
