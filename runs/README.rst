@@ -14,12 +14,12 @@ not reached or the figure was not measured.
 
 .. table:: Runs of rev A
 
-   ===  ==========  ========  =========  =========  ========  ========  =====  ==============  ==============================
-   Run  Commit      Stage     WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Area            Record
-   ===  ==========  ========  =========  =========  ========  ========  =====  ==============  ==============================
-   1    cbd98e1     synthesis    --         --        --        --       --    46,229 cells    `r01_first_synthesis.rst`_
-   2    cbd98e1     placement  -0.12      -0.91      --        --        --    53.8% / 55.5%   `r02_first_placement.rst`_
-   ===  ==========  ========  =========  =========  ========  ========  =====  ==============  ==============================
+   ===  =======  =========  ========  ========  =========  ========  ===  =============  ==========================
+   Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area           Record
+   ===  =======  =========  ========  ========  =========  ========  ===  =============  ==========================
+   1    cbd98e1  synthesis  --        --        --         --        --   46,229 cells   `r01_first_synthesis.rst`_
+   2    cbd98e1  placement  -0.12     -0.91     --         --        --   53.8% / 55.5%  `r02_first_placement.rst`_
+   ===  =======  =========  ========  ========  =========  ========  ===  =============  ==========================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst

@@ -2,9 +2,9 @@
 .. r02_first_placement.rst : floorplan from real area and first placement
 .. ---------------------------------------------------------------------------
 
-##################################
+####################################
 Run 2: floorplan and first placement
-##################################
+####################################
 
 The floorplan was computed from the synthesized area of run 1 at the
 specification's 54% (``make floorplan``, ``flow/floorplan.tcl``), then the
@@ -23,14 +23,14 @@ and ``u_st2`` into the lower middle row. The core became 2225.0 x 1876.8 um
 
 .. table:: Utilization by the specification's definition
 
-   ====================  ========  =========
-   Measure               Floorplan  Placed
-   ====================  ========  =========
-   Whole core            53.77%    55.5%
-   Group A region        --        56.0%
-   Group B region        --        59.0%
-   East region           --        59.4%
-   ====================  ========  =========
+   ==============  =========  ======
+   Measure         Floorplan  Placed
+   ==============  =========  ======
+   Whole core      53.77%     55.5%
+   Group A region  --         56.0%
+   Group B region  --         59.0%
+   East region     --         59.4%
+   ==============  =========  ======
 
 The region figures come from ``flow/check_regions.tcl`` (DR-8), which fails
 above 60%. Group B and the east region are close to that limit.
