@@ -37,7 +37,15 @@ module seabreeze_tmo (
   logic        stream_reset_n;
   logic        stream_active;
   logic        ready_hold;
-  logic        advance;
+  // One advance flop for each unit group
+  localparam int ADVANCE_FRONT   = 0;
+  localparam int ADVANCE_PYRAMID = 1;
+  localparam int ADVANCE_GRID    = 2;
+  localparam int ADVANCE_LANE0   = 3;
+  localparam int ADVANCE_LANE1   = 4;
+  localparam int ADVANCE_COPIES  = 5;
+
+  logic [ADVANCE_COPIES-1:0] advance;
 
   logic [74:0] fifo_data;
   logic        fifo_empty;
@@ -176,7 +184,7 @@ module seabreeze_tmo (
   tmo_packet_decoder u_decoder (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
-    .advance          (advance),
+    .advance          (advance[ADVANCE_FRONT]),
     .fifo_data        (fifo_data),
     .fifo_empty       (fifo_empty),
     .fifo_flush       (fifo_flush),
@@ -204,7 +212,7 @@ module seabreeze_tmo (
   tmo_luma u_luma (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
-    .advance    (advance),
+    .advance    (advance[ADVANCE_FRONT]),
     .pix_valid  (pix_valid),
     .pix_data   (pix_data),
     .pix_sof    (pix_sof),
@@ -230,7 +238,7 @@ module seabreeze_tmo (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
-    .advance     (advance),
+    .advance     (advance[ADVANCE_PYRAMID]),
     .in_valid    (luma_valid),
     .in_y0       (luma_y0),
     .in_y1       (luma_y1),
@@ -260,7 +268,7 @@ module seabreeze_tmo (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
-    .advance       (advance),
+    .advance       (advance[ADVANCE_GRID]),
     .cfg_rate_up   (cfg_rate_up),
     .cfg_rate_down (cfg_rate_down),
     .frame_start   (frame_start),
@@ -298,7 +306,7 @@ module seabreeze_tmo (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
-    .advance        (advance),
+    .advance        (advance[ADVANCE_GRID]),
     .cfg_width      (cfg_width),
     .cfg_height     (cfg_height),
     .cfg_la_default (cfg_la_default),
@@ -346,7 +354,7 @@ module seabreeze_tmo (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
-    .advance          (advance),
+    .advance          (advance[ADVANCE_LANE0]),
     .in_valid         (luma_valid),
     .in_tag           ({luma_sof, luma_eol}),
     .in_r             (luma_data[11:0]),
@@ -374,7 +382,7 @@ module seabreeze_tmo (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
-    .advance          (advance),
+    .advance          (advance[ADVANCE_LANE1]),
     .in_valid         (luma_valid),
     .in_tag           ({luma_sof, luma_eol}),
     .in_r             (luma_data[47:36]),
@@ -402,7 +410,9 @@ module seabreeze_tmo (
   // Output stream
   // ===========================================================================
 
-  tmo_output u_output (
+  tmo_output #(
+    .ADVANCE_COPIES (ADVANCE_COPIES)
+  ) u_output (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .in_valid      (lane0_valid),

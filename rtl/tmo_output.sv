@@ -2,7 +2,9 @@
 // tmo_output.sv : output port register, skid entry and advance
 // ---------------------------------------------------------------------------
 
-module tmo_output (
+module tmo_output #(
+  parameter int ADVANCE_COPIES = 5
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -10,7 +12,7 @@ module tmo_output (
   input  logic [63:0] in_data,
   input  logic        in_sof,
   input  logic        in_eol,
-  output logic        advance,
+  output logic [ADVANCE_COPIES-1:0] advance,
 
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tuser,
@@ -41,16 +43,19 @@ module tmo_output (
     end
   end
 
+  // Advance is held in one flop for each unit group, so that each copy is
+  // placed near its loads. A single flop at the east edge missed setup into
+  // the decoder at the west edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid_q <= 1'b0;
-      advance      <= 1'b1;
+      advance      <= '1;
     end else if (skid_valid_q) begin
       skid_valid_q <= !port_free;
-      advance      <= port_free;
+      advance      <= {ADVANCE_COPIES{port_free}};
     end else begin
       skid_valid_q <= in_valid && !port_free;
-      advance      <= !(in_valid && !port_free);
+      advance      <= {ADVANCE_COPIES{!(in_valid && !port_free)}};
     end
   end
 
