@@ -70,3 +70,49 @@ export IO_PLACER_V       = met2
 # Cells and taps take about 60% of the free core, so the placer aims a
 # little above that and leaves the rest spread for repair and the tree.
 export PLACE_DENSITY = 0.65
+
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cell_padding.tcl
+
+# The chains are stitched by location once global placement has put the
+# flops in their places, ahead of repair and legalization.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_finish.tcl
+
+# Repair aims below the slew and capacitance limits, so that the extracted
+# wires of the routed design keep every pin under them.
+export SLEW_MARGIN = 40
+export CAP_MARGIN  = 10
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Repair runs in the hook, after the constraints are read again against the
+# built tree.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow estimates wires with the platform's RC, which reads about 0.4 ns
+# more optimistic at ss than sign-off's extraction on the long nets.
+export SETUP_SLACK_MARGIN = 0.35
+export HOLD_SLACK_MARGIN  = 0.10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_finish.tcl
+
+# Antennas are repaired once, with a margin, in the hook.
+export SKIP_ANTENNA_REPAIR = 1
+
+# ---------------------------------------------------------------------------
+# Fill and final
+# ---------------------------------------------------------------------------
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# Static drop is left to sign-off, which feeds the grid at the supply pins.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_figures.tcl

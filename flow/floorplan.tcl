@@ -23,6 +23,7 @@ set small_height 397.50
 set gap          60.0
 set back_to_back 14.0
 set min_channel  60.0
+set routing_channel 200.0
 
 # ---------------------------------------------------------------------------
 # Core size
@@ -74,6 +75,15 @@ if {[llength [$block getRows]] == 0} {
   set sites  [expr {int(ceil($width / $site_width))}]
   set width  [expr {$sites * $site_width}]
   set rows   [expr {int(ceil($core_area / $width / $row_height))}]
+
+  # Each channel must carry the port 0 nets of six SRAMs and every net that
+  # crosses between the macro rows, since the macros block met1 to met4. At
+  # 54% this design's channels are 98 um and global routing overflowed by
+  # 45,000 tracks; 150 and 175 um channels failed too, and 200 um routed. The
+  # core is therefore made tall enough for two 200 um channels, and the
+  # utilization falls below 54% where the cells alone would need less.
+  set routing_rows [expr {int(ceil((4 * $wide_height + $back_to_back + 2 * $routing_channel) / $row_height))}]
+  set rows   [expr {max($rows, $routing_rows)}]
   set height [expr {$rows * $row_height}]
 
   set channel [expr {($height - 4 * $wide_height - $back_to_back) / 2}]
@@ -93,6 +103,7 @@ if {[llength [$block getRows]] == 0} {
   puts $size_file "# Written by flow/floorplan.tcl from the synthesized netlist"
   puts $size_file [format "# cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
   puts $size_file [format "# core %.2f x %.2f um, channels %.1f um, %s arrangement" $width $height $channel $arrangement]
+  puts $size_file [format "# utilization %.1f%% (cells over core less macros)" [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
   puts $size_file [format "export DIE_AREA  = 0 0 %.2f %.2f" $die_x1 $die_y1]
   puts $size_file [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
   puts $size_file "export FLOORPLAN_ARRANGEMENT = $arrangement"

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk : synthesis, floorplan and placement targets
+# flow.mk : synthesis, placement, clock tree and routing targets
 # ---------------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -27,7 +27,14 @@ SRAM_LEFS    = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place place-image check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route final place-image route-image check-floorplan FORCE
+
+# ---------------------------------------------------------------------------
+# Hook scripts by stage
+# ---------------------------------------------------------------------------
+CTS_SCRIPTS          = flow/cts_prepare.tcl flow/cts_repair.tcl flow/cell_padding.tcl flow/stage_report.tcl
+GLOBAL_ROUTE_SCRIPTS = flow/global_route_prepare.tcl flow/global_route_finish.tcl flow/cell_padding.tcl flow/stage_report.tcl
+FINAL_SCRIPTS        = flow/final_figures.tcl flow/stage_report.tcl flow/gds_pins.py
 
 # ---------------------------------------------------------------------------
 # Input stamps
@@ -47,7 +54,19 @@ $(FLOW_WORK)/floorplan.inputs: $(FLOW_WORK)/synth.done FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_LEFS))
 
 $(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.done FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk)
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/scan_stitch.tcl flow/cell_padding.tcl)
+
+$(FLOW_WORK)/cts.inputs: $(FLOW_WORK)/place.done FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/3_place.odb $(FUNC_SDC) tools/flow.mk flow/config.mk $(CTS_SCRIPTS))
+
+$(FLOW_WORK)/grt.inputs: $(FLOW_WORK)/cts.done FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/4_cts.odb tools/flow.mk flow/config.mk $(GLOBAL_ROUTE_SCRIPTS))
+
+$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/grt.done FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/5_1_grt.odb tools/flow.mk flow/config.mk)
+
+$(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.done FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/5_route.odb tools/flow.mk flow/config.mk $(FINAL_SCRIPTS))
 
 # ---------------------------------------------------------------------------
 # SRAM views
@@ -65,6 +84,10 @@ $(MACRO_VIEWS)/%.lef: $(KIT_LIBS)/sky130_sram_macros/lef/%.lef
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
+# Each stage from the clock tree on leaves its excerpt for the run records,
+# also when it fails.
+run_stage = $(ORFS) $(1); status=$$?; $(call stage_excerpt,$(2),$(3)); exit $$status
+
 synth: $(FLOW_WORK)/synth.done
 
 $(FLOW_WORK)/synth.done: $(FLOW_WORK)/synth.inputs
@@ -92,8 +115,49 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.inputs
 	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.def)
 	touch $@
 
+cts: $(FLOW_WORK)/cts.done
+
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.inputs
+	$(call run_stage,do-cts,4_1_cts,4_cts)
+	$(call write_def,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_RESULTS)/4_cts.def)
+	touch $@
+
+# Global routing is a stage of its own, so that its congestion and slack
+# can be judged before the long detailed route starts.
+global-route: $(FLOW_WORK)/grt.done
+
+$(FLOW_WORK)/grt.done: $(FLOW_WORK)/grt.inputs
+	$(call run_stage,do-5_1_grt,5_1_grt,5_1_grt)
+	touch $@
+
+route: $(FLOW_WORK)/route.done
+
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/route.inputs
+	$(call run_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_2_route,5_route)
+	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def)
+	@violations=$$(grep -c "violation type" $(FLOW_WORK)/reports/5_route_drc.rpt); \
+	  if [ $$violations -gt 0 ]; then echo "Detailed routing left $$violations violations."; exit 1; fi
+	touch $@
+
+# The final stage writes the DEF, netlist and GDS that sign-off reads.
+final: $(FLOW_WORK)/final.done
+
+$(FLOW_WORK)/final.done: $(FLOW_WORK)/final.inputs
+	$(call run_stage,do-finish,6_report,6_final)
+	$(ORFS) do-gds
+	$(call copy_pin_shapes,$(FLOW_RESULTS)/6_1_merged.gds,$(FLOW_RESULTS)/6_final.gds)
+	touch $@
+
 # ---------------------------------------------------------------------------
-# Placement picture and floorplan check
+# GDS pins
+# ---------------------------------------------------------------------------
+define copy_pin_shapes
+	klayout -zz -rd in_gds=$(1) -rd out_gds=$(2) -r flow/gds_pins.py > $(2).log 2>&1 || (cat $(2).log; false)
+	cat $(2).log
+endef
+
+# ---------------------------------------------------------------------------
+# Pictures and floorplan check
 # ---------------------------------------------------------------------------
 PLACE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_place.png
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -108,6 +172,17 @@ $(PLACE_IMAGE): $(FLOW_WORK)/place.done
 	  'save_image -width 800 $(foreach hidden,Nets/Power Nets/Ground Layers/li1 Layers/met1,-display_option {$(hidden) false}) $@' \
 	  > $(FLOW_WORK)/place_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/place_image.tcl > $(FLOW_WORK)/place_image.log 2>&1
+
+ROUTE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_route.png
+
+route-image: $(ROUTE_IMAGE)
+
+$(ROUTE_IMAGE): $(FLOW_WORK)/final.done
+	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') \
+	  'read_def $(FLOW_RESULTS)/6_final.def' \
+	  'save_image -width 1200 $(foreach hidden,Nets/Power Nets/Ground,-display_option {$(hidden) false}) $@' \
+	  > $(FLOW_WORK)/route_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/route_image.tcl > $(FLOW_WORK)/route_image.log 2>&1
 
 check-floorplan: $(FLOW_WORK)/place.done
 	for stage in floorplan place; do \
