@@ -51,6 +51,10 @@ module seabreeze_tmo_tb;
   localparam real WATCHDOG_NS    = 3.0e6;
   localparam int  PACKET_QUIET   = 100;
 
+  // A 64 x 16 frame has drained and flushed its grids about 80 core cycles
+  // after its last input beat.
+  localparam int  FLUSH_SWEEP_CYCLES = 90;
+
   // ===========================================================================
   // Design under test
   // ===========================================================================
@@ -74,7 +78,6 @@ module seabreeze_tmo_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  assign scan_mode = 1'b0;
   assign scan_en   = 1'b0;
   assign scan_in   = 8'h00;
 
@@ -181,7 +184,7 @@ module seabreeze_tmo_tb;
   // Reference decoder
   // ===========================================================================
 
-  typedef enum int {PACKET_IDLE, PACKET_SECOND, PACKET_SKIP, PACKET_CUT} packet_state_t;
+  typedef enum int {PACKET_IDLE, PACKET_SECOND, PACKET_SKIP} packet_state_t;
 
   typedef struct {
     logic [63:0] data;
@@ -292,24 +295,17 @@ module seabreeze_tmo_tb;
         end else begin
           packet_state = PACKET_SKIP;
         end
-      PACKET_SKIP:
-        if (last)
-          packet_state = PACKET_IDLE;
       default:
         if (last)
           packet_state = PACKET_IDLE;
-        else
-          fail("bench sequence error: a packet cut by a pixel beat must be followed by a tlast beat");
     endcase
   endfunction
 
   function automatic void accept_pixel(logic [71:0] data, logic sof, logic last);
     int beats_per_line;
 
-    // Whether the decoder then skips to a tlast or restarts is left open,
-    // so the bench follows a cut packet with a tlast beat only.
-    if (packet_state != PACKET_IDLE)
-      packet_state = PACKET_CUT;
+    // a pixel beat ends any packet
+    packet_state = PACKET_IDLE;
 
     if (sof) begin
       if (frame_open)
@@ -493,6 +489,12 @@ module seabreeze_tmo_tb;
     #(0.05);
     if (checks_enabled && s_axis_aresetn === 1'b0 && s_axis_tready !== 1'b0)
       fail("s_axis_tready not cleared by s_axis_aresetn");
+  end
+
+  always @(negedge core_rst_n) begin
+    #(0.05);
+    if (checks_enabled && scan_mode === 1'b1 && core_rst_n === 1'b0 && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid not cleared at once by core_rst_n in scan mode");
   end
 
   // ===========================================================================
@@ -820,6 +822,10 @@ module seabreeze_tmo_tb;
     wait_accepted(accept_count + 1);
   endtask
 
+  task automatic wait_input_idle();
+    wait_accepted(accept_count + stream_queue.size() + longint'(stream_loaded || stream_showing));
+  endtask
+
   task automatic wait_next_line_out();
     int old;
     int cycles;
@@ -967,6 +973,7 @@ module seabreeze_tmo_tb;
   task automatic test_backpressure();
     tmo_config_t sizes[4];
     tmo_config_t settings;
+    tmo_config_t tall;
     int          densities[4];
     int          choice;
 
@@ -974,6 +981,7 @@ module seabreeze_tmo_tb;
     sizes[1] = make_config(128, 32, 'h58, 512, 'h40, 'h08);
     sizes[2] = make_config(200, 16, 'h30, -2048, 'h10, 'h70);
     sizes[3] = make_config(96, 32, 'h80, 1024, 'h00, 'hFF);
+    tall     = make_config(196, 160, 'h4C, -640, 'h38, 'h58, 'h0580);
     densities[0] = 230;
     densities[1] = 150;
     densities[2] = 90;
@@ -989,6 +997,11 @@ module seabreeze_tmo_tb;
       end
       send_frame(settings, draw(4), 8 + draw(40), (frame % 2) * 30);
     end
+
+    // tall frames update the grids while pixels stream and stall
+    send_packet(tall, draw(8));
+    send_frame(tall, PATTERN_EDGE, draw(20), 20);
+    send_frame(tall, PATTERN_RANDOM, draw(20), 30);
 
     while (stream_busy() || required_outstanding > 0) begin
       ready_density = densities[draw(4)];
@@ -1043,6 +1056,8 @@ module seabreeze_tmo_tb;
     tmo_config_t third;
     tmo_config_t bad;
     tmo_config_t other;
+    tmo_config_t widest;
+    tmo_config_t tallest;
 
     // sizes 256x64, 200x48 and 64x16, each after the frame that precedes it
     first = make_config(256, 64, 'h50, -1024, 'h30, 'h18, 'h0600);
@@ -1092,6 +1107,39 @@ module seabreeze_tmo_tb;
     send_frame(third, PATTERN_RAMP);
     send_beat(tmo_packet_beat(other, 1), 2'b10, 1'b1, 3);
     send_frame(third, PATTERN_EDGE);
+    wait_drained();
+
+    // a long packet is skipped up to its tlast
+    send_beat(tmo_packet_beat(other, 0), 2'b10, 1'b0, 3);
+    send_beat(tmo_packet_beat(other, 1), 2'b10, 1'b0, 0);
+    send_beat(tmo_packet_beat(other, 0), 2'b10, 1'b0, 0);
+    send_beat(tmo_packet_beat(other, 1), 2'b10, 1'b0, 2);
+    send_beat(tmo_packet_beat(other, 1), 2'b10, 1'b1, 0);
+    send_frame(third, PATTERN_RANDOM);
+    wait_drained();
+
+    // a pixel beat ends a packet or a skip, and the next beat starts a packet
+    send_beat(tmo_packet_beat(second, 0), 2'b10, 1'b0, 3);
+    send_frame(third, PATTERN_EDGE, 0);
+    send_packet(other, 0);
+    send_frame(other, PATTERN_RAMP);
+    send_lines(64, 16, 0, 7, PATTERN_RANDOM);
+    send_beat(tmo_packet_beat(second, 0), 2'b10, 1'b0, 0);
+    send_beat(tmo_packet_beat(second, 1), 2'b10, 1'b0, 0);
+    send_lines(64, 16, 7, 9, PATTERN_RANDOM);
+    send_packet(third, 0);
+    send_frame(third, PATTERN_EDGE);
+    wait_drained();
+
+    // the widest and the tallest frames, back to back
+    widest  = make_config(1920, 16, 'h44, -768, 'h40, 'h20, 'h0700);
+    tallest = make_config(64, 1080, 'h3A, 512, 'h60, 'h30, 'h0500);
+    send_packet(widest);
+    send_frame(widest, PATTERN_EDGE, 0);
+    send_frame(widest, PATTERN_RANDOM, 0);
+    send_packet(tallest, 0);
+    send_frame(tallest, PATTERN_EDGE, 0);
+    send_frame(tallest, PATTERN_RAMP, 0, 40);
     wait_drained();
 
     // two packets before one frame start: the later one holds
@@ -1236,9 +1284,11 @@ module seabreeze_tmo_tb;
 
   task automatic test_core_reset();
     tmo_config_t base;
+    tmo_config_t wide;
     tmo_config_t reset_values;
 
     base = make_config(64, 16, 'h48, -512, 'h30, 'h20, 'h0700);
+    wide = make_config(1920, 16, 'h50, -256, 'h28, 'h38, 'h0680);
     reset_values = tmo_reset_config();
     send_packet(base);
     send_frame(base, PATTERN_EDGE);
@@ -1277,6 +1327,60 @@ module seabreeze_tmo_tb;
     reset_assert(1'b0, 1'b1, 1'b0);
     reset_release_minimum();
     wait_drained();
+    send_packet(base);
+    send_frame(base, PATTERN_EDGE);
+    wait_drained();
+
+    // in blanking while the grid flush runs, at every other cycle after the
+    // last beat, each followed by a frame on the default adaptation
+    for (int offset = 0; offset < FLUSH_SWEEP_CYCLES; offset += 2) begin
+      send_packet(base, 0);
+      send_frame(base, (offset % 4 == 0) ? PATTERN_EDGE : PATTERN_RANDOM, 0);
+      wait_input_idle();
+      core_wait(offset);
+      reset_assert(1'b0, 1'b1, 1'b0);
+      reset_release_minimum();
+      if (failures > 0)
+        return;
+    end
+    send_packet(base);
+    send_frame(base, PATTERN_RAMP);
+    wait_drained();
+
+    // the same during a flush at the widest frame
+    send_packet(wide, 0);
+    send_frame(wide, PATTERN_EDGE, 0);
+    wait_input_idle();
+    core_wait(120);
+    reset_assert(1'b0, 1'b1, 1'b0);
+    reset_release_minimum();
+    send_packet(base);
+    send_frame(base, PATTERN_RANDOM);
+    wait_drained();
+
+    // In scan mode the reset ports reach the flops directly. The mode is
+    // changed only while both resets are asserted.
+    reset_assert(1'b1, 1'b1, 1'b0);
+    scan_mode = 1'b1;
+    reset_release_minimum();
+    send_packet(base);
+    send_frame(base, PATTERN_EDGE);
+    send_packet(base);
+    send_frame(base, PATTERN_RANDOM);
+    wait_accepted(accept_count + 300);
+    reset_assert(1'b0, 1'b1, 1'b0);
+    reset_release_minimum();
+    wait_drained();
+    send_packet(base);
+    send_frame(base, PATTERN_RAMP);
+    wait_accepted(accept_count + 100);
+    reset_assert(1'b1, 1'b0, 1'b1);
+    reset_release_minimum();
+    send_frame(base, PATTERN_EDGE);
+    wait_drained();
+    reset_assert(1'b1, 1'b1, 1'b0);
+    scan_mode = 1'b0;
+    reset_release_minimum();
     send_packet(base);
     send_frame(base, PATTERN_EDGE);
     wait_drained();
@@ -1440,6 +1544,7 @@ module seabreeze_tmo_tb;
   int seed;
 
   initial begin
+    scan_mode      = 1'b0;
     s_axis_tvalid  = 1'b0;
     s_axis_tdata   = '0;
     s_axis_tuser   = '0;
