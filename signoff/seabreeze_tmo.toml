@@ -94,3 +94,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "tmo_expand_grid"
+text   = ["else if (row_first > signed'(13'(row_limit)))"]
+reason = "the line stays below HEIGHT, so (2 line - 1) >> (LEVEL + 2) never exceeds row_limit = (HEIGHT - 1) >> (LEVEL + 1)"
