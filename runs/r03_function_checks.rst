@@ -35,15 +35,37 @@ lowered to 24 cycles (``make latency-bad``).
 Survivors
 =========
 
-Five mutants survived. Each is to get a better test.
+Five mutants survived the default draw. The testbench was then extended
+(packets cut by pixel beats, frames of 1920 x 16 and 64 x 1080, core resets
+across the grid flush in blanking, grid updates under backpressure), which
+raised coverage to 99.85% of lines and 99.87% of branches, and caught three
+more of the 150 compiled candidates of the draw (124 against 121). The same
+five survived, and four survived the draw of ``--seed 2`` (all 29 of 30,
+control 17 of 20). Each is argued equivalent below. None is proved by a tool.
 
-* ``tmo_reduce.sv:215``, bit 6 of the stage 4 row address stuck at 1. This
-  moves every stage 4 word by 64 addresses into a range that no other stage
-  uses, so reads and writes stay consistent. No output can show it.
-* ``tmo_reduce.sv:107`` and ``:156``, the reset of ``end_pending`` and
-  ``hs_odd`` of reduce stage 3 removed. A core reset during the flush of
-  stage 3 in vertical blanking would be needed to show them.
-* ``tmo_pyramid.sv:303``, the binning read granted beside a binning write.
-* ``tmo_sram_256x32.sv:23``, the read data gate of ``u_st2``.
+* ``tmo_reduce.sv:215``, bit 6 of the stage 4 word address stuck at 1. Stage 4
+  stores at most 30 words a row, so the mutant moves every stage 4 read and
+  write by 64 words into 256 to 285, which no other stage uses.
+* ``tmo_reduce.sv:107`` (``end_pending`` of stage 3) and ``tmo_pyramid.sv:377``
+  (``read_last_b``, seed 2), reset removed. ``advance`` is high during a
+  reset and the internal reset lasts at least two core edges, so both flops
+  load 0 from their already cleared inputs. The bench reached a reset with
+  ``end_pending`` set.
+* ``tmo_reduce.sv:156`` (``hs_odd`` of stages 3 and 2), reset removed. It is
+  read only while ``hs_valid`` is high, which stays low until the next frame
+  start clears it.
+* ``tmo_pyramid.sv:303``, a binning read granted beside a binning write. With
+  legal streams the two are never requested in one cycle. None was counted in
+  any run.
+* ``tmo_sram_256x32.sv:23``, ``u_st2`` always selected. An access outside a
+  real request is either a read that is never captured or, during a stall, an
+  early copy of the same state write.
+* ``tmo_reset_sync.sv:15`` (seed 2), the first stage of the stream copy of the
+  core reset stuck at 1. The stream side releases one cycle early, while the
+  quiet echo holds ``s_axis_tready`` low much longer.
+* ``tmo_expand.sv:157`` (seed 2), ``enough5`` stuck at 1. The expand was short
+  of columns only at frame starts, where level 4 was never ready before level
+  5. This argument is the weakest: no input was found that makes level 5 the
+  limit, and none was proved impossible.
 
-Not run here: coverage (required from RTL freeze on) and the gate-level runs.
+Not run here: the gate-level runs of the testbench.
