@@ -91,9 +91,10 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The flow estimates wires with the platform's RC, which reads about 0.4 ns
-# more optimistic at ss than sign-off's extraction on the long nets.
-export SETUP_SLACK_MARGIN = 0.35
+# A setup margin of 0.35 ns, meant to cover the platform RC's optimism
+# against the sign-off extraction, added enough buffers to overflow global
+# routing at the gap mouths, so repair keeps a small margin.
+export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.10
 
 # ---------------------------------------------------------------------------
