@@ -20,7 +20,7 @@ include tools/xcheck.mk
 # Sign-off checks that need only the sources
 # ---------------------------------------------------------------------------
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/function
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -32,15 +32,29 @@ early: $(FLOW_WORK)/place.done
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def -j $(JOBS) --out $(BUILD)/signoff/early
 
 # ---------------------------------------------------------------------------
+# Routed design: constraints, macros, supplies, routing and slack
+# ---------------------------------------------------------------------------
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro, an unconnected supply, an open net, a router violation or
+# negative slack that signoff/pending does not list.
+routed: $(FLOW_WORK)/final.done
+	$(SIGNOFF) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack -j $(JOBS) --out $(BUILD)/signoff/routed
+
+# ---------------------------------------------------------------------------
 # Landing test: what CI runs
 # ---------------------------------------------------------------------------
 test:
-	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early
+	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad \
+	  place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early \
+	  final routed scan-sim scan-sim-broken equiv-synth equiv-layout equiv-bad
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
 signoff:
-	$(SIGNOFF) -j $(JOBS)
+	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report
 
-.PHONY: function bench early test signoff
+signoff-run: $(FLOW_WORK)/final.done
+	$(SIGNOFF) -j 8
+
+.PHONY: function bench early routed test signoff signoff-run

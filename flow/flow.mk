@@ -180,7 +180,7 @@ route-image: $(ROUTE_IMAGE)
 $(ROUTE_IMAGE): $(FLOW_WORK)/final.done
 	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') \
 	  'read_def $(FLOW_RESULTS)/6_final.def' \
-	  'save_image -width 1200 $(foreach hidden,Nets/Power Nets/Ground,-display_option {$(hidden) false}) $@' \
+	  'save_image -width 640 $(foreach hidden,Nets/Power Nets/Ground,-display_option {$(hidden) false}) $@' \
 	  > $(FLOW_WORK)/route_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/route_image.tcl > $(FLOW_WORK)/route_image.log 2>&1
 

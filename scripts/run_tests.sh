@@ -3,7 +3,8 @@
 # run_tests.sh : runs make targets and prints one summary line
 # ---------------------------------------------------------------------------
 # Every target runs even after a failure, so one landing shows every miss.
-# A sign-off step passes on SIGNOFF PASS or PARTIAL only.
+# A sign-off step fails on SIGNOFF FAIL or ERROR. OPEN, where every miss is
+# listed in signoff/pending, lets the step pass but is printed.
 
 set -u
 passed=0
@@ -20,9 +21,10 @@ for target in "$@"; do
   else
     status=fail
   fi
-  if grep -q "^SIGNOFF \(FAIL\|ERROR\|OPEN\)" "$log"; then
+  if grep -q "^SIGNOFF \(FAIL\|ERROR\)" "$log"; then
     status=fail
   fi
+  grep "^SIGNOFF OPEN" "$log" || true
   tail -15 "$log"
   echo "=== $target: $status ($(( $(date +%s) - start )) s)"
   if [ "$status" = pass ]; then
