@@ -691,26 +691,32 @@ SRAM read data register                 11 registered read-issued flag
 
 Utilization is the standard-cell area, without taps, fill and decap, over the
 core area less the macro footprints, measured on the scan netlist at the
-floorplan. The core is sized from it as follows.
+floorplan. The specification asks for 54%. The core is sized as follows.
 
 The ten 512-word macros are 683.1 x 416.54 um and the 256-word macro is 479.78
-x 397.5 um, 3.036 mm2 in all. The first synthesis gives 0.614 mm2 of
-standard cells with scan flops, which at 54% needs 1.137 mm2 of free area, so
-the core is about 4.17 mm2. At the 1.1 to 1 aspect that is about 2136 um
-wide, narrower than a row of three 512-word macros with two 60 um gaps
-(2169.3 um). The rows are therefore rearranged rather than the utilization
-lowered: the north row holds ``u_lb0`` and ``u_lb1`` only, which must clear
-the rev B edge by a gap, and no row holds more than three macros. The core
-width follows from the widest row and the rev B strip of 2.5%::
+x 397.5 um, 3.036 mm2 in all. Four macro rows are needed, because a row holds
+at most three 512-word macros with two 60 um gaps (2169.3 um). The north row
+holds ``u_lb0`` and ``u_lb1`` only and must clear the rev B edge, and no row
+holds more than three macros, so the core width follows from the widest row
+and the rev B strip of 2.5%::
 
     W >= (3 x 683.1 + 2 x 60) / 0.975 = 2224.9 um
 
-The height then follows from 54%. The core is 2225.0 x 1876.8 um (1.19 to 1),
-with two channels of 98 um and a gap of 14 um between the back-to-back middle
-rows, and the die adds a 15 um margin on every side (2255.4 x 1909.4 um). The
-margin holds no rows and gives routing access to the port 1 tie-off pins that
-face the core edge. The floorplan script computes these figures from the
-synthesized netlist on every run (``flow/floorplan.tcl``).
+The height is set by the routing of the two channels, not by utilization.
+The macros block met1 to met4, so each channel carries the port 0 nets of six
+SRAMs and every net between the macro rows. At 54% the first synthesis's
+0.614 mm2 of cells would leave channels of 98 um, which overflowed global
+routing by 45,000 tracks, and 150 and 175 um channels failed as well (run 4
+of the run records). Two channels of 200 um route with no violation, so::
+
+    H = 4 x 416.54 + 14 + 2 x 200 = 2080.2 um, rounded up to 2080.8 um
+
+The core is 2225.0 x 2080.8 um and the die adds a 15 um margin on every side
+(2255.4 x 2113.4 um). The margin holds no rows and gives routing access to
+the port 1 tie-off pins that face the core edge. Utilization is 38.4% at the
+floorplan and 41.9% after routing, against the specification's 54%, which
+assumed the planned 90,000 cells. The floorplan script computes these figures
+from the synthesized netlist on every run (``flow/floorplan.tcl``).
 
 12.2 Macro placement
 --------------------
@@ -726,16 +732,16 @@ reads. The floorplan is sketched below in core coordinates (um, rounded).
 
               north pins over the gap and east of u_lb1 only
          0          683   743        1426  1487        2170     2225
-    1877 +-----------+-----+-----------+---------------------------+
+    2081 +-----------+-----+-----------+---------------------------+
          | u_lb0  MY | gap | u_lb1  R0 |  east region: lanes,      |
-    1460 +-----------+-----+-----------+  expand, adapt, output    |
+    1664 +-----------+-----+-----------+  expand, adapt, output    |
        W | C1  FIFO, decoder, luma, binning, reduce 1              |
-    1364 +-----------+-----+-----------+-----+-----------+---------+
+    1464 +-----------+-----+-----------+-----+-----------+---------+
          | u_lb2 R180| gap | u_lb3  MX | gap | u_st0  MX |  strip  |
-     947 +-----------+-----+-----------+-----+-----------+         | E
-     933 +-----------+-----+-----------+-----+-------+             |
+    1048 +-----------+-----+-----------+-----+-----------+         | E
+    1034 +-----------+-----+-----------+-----+-------+             |
          | u_lb4  MY | gap | u_lb5  R0 | gap | u_st2 |             |
-     517 +-----------+-----+-----------+-----+-------+-------------+
+     617 +-----------+-----+-----------+-----+-------+-------------+
          | C2  reduce 2 to 5                                       |
      417 +-----------+-----+-----------+-----+-----------+         |
          | u_lb6 R180| gap | u_lb7  MX | gap | u_st1  MX |  strip  |
