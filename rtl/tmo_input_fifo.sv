@@ -117,7 +117,10 @@ module tmo_input_fifo (
   // on the next edge always has a word.
   assign words_stream = write_pointer_q - read_pointer_stream;
   assign committed    = {1'b0, words_stream} + 6'(accept1_q) + 6'(accept2_q) + 6'(s_axis_tready) + 6'd1;
-  assign ready_next   = (committed <= 6'(DEPTH)) && stream_active && core_reset_stream_n
+  // The core reset is not read here as data, because it asserts between
+  // stream clock edges. ready_hold covers it: the quiet echo of the core
+  // reset handshake outlasts the release of the write side's reset.
+  assign ready_next   = (committed <= 6'(DEPTH)) && stream_active
                         && !ready_hold && !flush_request_q && !flush_ack_stream;
 
   always_ff @(posedge s_axis_aclk or negedge stream_reset_n) begin
