@@ -231,24 +231,34 @@ foreach port [lsort -integer -index 1 $ports] {
 lset by_port 7 [lindex $chains 7]
 set chains $by_port
 
-# No chain may end on a synchronizer's first stage, because its output would
-# then reach a port. Such a flop trades places with the last other flop.
-for {set chain 0} {$chain < 8} {incr chain} {
-  set order [lindex $chains $chain]
-  if {![string match *sync_stage1* [[lindex $order end] getName]]} {
-    continue
-  }
-  for {set position [expr {[llength $order] - 2}]} {$position >= 0} {incr position -1} {
-    if {![string match *sync_stage1* [[lindex $order $position] getName]]} {
-      break
+# A synchronizer's first stage is followed in its chain by its own second
+# stage, so that its output feeds that flop alone, as the crossing check
+# demands, and no chain can end on it.
+set second_stages {}
+foreach order $chains {
+  foreach inst $order {
+    set name [$inst getName]
+    if {[string match *sync_stage1* $name]} {
+      set partner [$block findInst [string map {sync_stage1 sync_stage2} $name]]
+      if {$partner eq "NULL"} {
+        utl::error FLW 705 "No second stage for synchronizer flop $name."
+      }
+      dict set second_stages [$partner getName] $partner
     }
   }
-  if {$position < 0} {
-    utl::error FLW 705 "Chain $chain holds only synchronizer first stages."
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set order {}
+  foreach inst [lindex $chains $chain] {
+    set name [$inst getName]
+    if {[dict exists $second_stages $name]} {
+      continue
+    }
+    lappend order $inst
+    if {[string match *sync_stage1* $name]} {
+      lappend order [dict get $second_stages [string map {sync_stage1 sync_stage2} $name]]
+    }
   }
-  set last [lindex $order end]
-  lset order end [lindex $order $position]
-  lset order $position $last
   lset chains $chain $order
 }
 

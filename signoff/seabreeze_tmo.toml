@@ -5,15 +5,16 @@ include = "signoff/seabreeze_tmo.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The stage is a variable so that a check can run on an earlier layout,
-# e.g. -D stage=3_place.
+# The work folder and stage are variables so that a check can run on another
+# layout, e.g. -D stage=3_place.
 [vars]
+work  = "build/flow/seabreeze_tmo"
 stage = "6_final"
 
 [files]
-synth = "build/flow/seabreeze_tmo/results/1_synth.v"
-def   = "build/flow/seabreeze_tmo/results/$stage.def"
-gds   = "build/flow/seabreeze_tmo/results/$stage.gds"
+synth = "$work/results/1_synth.v"
+def   = "$work/results/$stage.def"
+gds   = "$work/results/$stage.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -33,12 +34,12 @@ sdc  = ["constraints/seabreeze_tmo_shift.sdc"]
 # input pin a gate area, so that antenna repair protects the macro inputs.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/flow/seabreeze_tmo/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef   = "$work/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "build/flow/seabreeze_tmo/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef   = "$work/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # The SRAM views limit the slew at address and mask pins to 0.04 ns, which no
