@@ -91,10 +91,10 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# A setup margin of 0.35 ns, meant to cover the platform RC's optimism
-# against the sign-off extraction, added enough buffers to overflow global
-# routing at the gap mouths, so repair keeps a small margin.
-export SETUP_SLACK_MARGIN = 0.10
+# The platform RC reads some long nets optimistic against the sign-off
+# extraction, so repair keeps a margin. With 60 um gaps a margin of 0.35 ns
+# overflowed global routing; with the wider gaps 0.25 ns routes.
+export SETUP_SLACK_MARGIN = 0.25
 export HOLD_SLACK_MARGIN  = 0.10
 
 # ---------------------------------------------------------------------------

@@ -129,6 +129,11 @@ set row_lower  [expr {$core_y0 + $row_height * ceil(($wide_height + $channel) / 
 set row_upper  [expr {$row_lower + $wide_height + $back_to_back}]
 set row_north  [expr {$core_y1 - $wide_height}]
 
+# The rows of three wide macros have room to spare in this core, and it goes
+# to their two gaps, where the nets between the macro rows cross. With 60 um
+# gaps, 391 nets had to cross the lower middle row against 280 tracks.
+set gap [expr {$site_width * floor(($core_x1 - $core_x0 - 3 * $wide_width) / 2 / $site_width)}]
+
 set column_0 $core_x0
 set column_1 [expr {$core_x0 + $site_width * ceil(($wide_width + $gap) / $site_width)}]
 set column_2 [expr {$column_1 + $site_width * ceil(($wide_width + $gap) / $site_width)}]
@@ -311,13 +316,16 @@ foreach pin $west_pins {
   set y [expr {$y - $west_pitch}]
 }
 
-# East: the output stream at the middle of the edge
+# East: the output stream at the east mouth of channel 1
+# The output register sits next to these pins. With the gaps widened, the
+# state SRAMs reach the east core edge in the middle rows, so the pins face
+# the channel, where the lanes end, rather than the middle of the edge.
 set east_pins [list m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser]
 for {set bit 63} {$bit >= 0} {incr bit -1} {
   lappend east_pins "m_axis_tdata\[$bit\]"
 }
 set east_pitch 1.36
-set y [expr {($row_lower + $wide_height + $row_upper) / 2 + $east_pitch * ([llength $east_pins] - 1) / 2}]
+set y [expr {($row_upper + $wide_height + $row_north) / 2 + $east_pitch * ([llength $east_pins] - 1) / 2}]
 foreach pin $east_pins {
   place_pin -pin_name $pin -layer met3 -location [list $die_x1 $y] -force_to_die_boundary
   set y [expr {$y - $east_pitch}]

@@ -27,7 +27,7 @@ SRAM_LEFS    = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts global-route route final place-image route-image check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route final eco place-image route-image check-floorplan FORCE
 
 # ---------------------------------------------------------------------------
 # Hook scripts by stage
@@ -35,6 +35,7 @@ include tools/flow.mk
 CTS_SCRIPTS          = flow/cts_prepare.tcl flow/cts_repair.tcl flow/cell_padding.tcl flow/stage_report.tcl
 GLOBAL_ROUTE_SCRIPTS = flow/global_route_prepare.tcl flow/global_route_finish.tcl flow/cell_padding.tcl flow/stage_report.tcl
 FINAL_SCRIPTS        = flow/final_figures.tcl flow/stage_report.tcl flow/gds_pins.py
+ECO_SCRIPTS          = flow/eco.tcl flow/global_route_prepare.tcl flow/cell_padding.tcl flow/stage_report.tcl flow/gds_pins.py
 
 # ---------------------------------------------------------------------------
 # Input stamps
@@ -54,7 +55,7 @@ $(FLOW_WORK)/floorplan.inputs: $(FLOW_WORK)/synth.done FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_LEFS))
 
 $(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.done FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/scan_stitch.tcl flow/cell_padding.tcl)
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/cell_padding.tcl)
 
 $(FLOW_WORK)/cts.inputs: $(FLOW_WORK)/place.done FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/3_place.odb $(FUNC_SDC) tools/flow.mk flow/config.mk $(CTS_SCRIPTS))
@@ -67,6 +68,9 @@ $(FLOW_WORK)/route.inputs: $(FLOW_WORK)/grt.done FORCE
 
 $(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.done FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/5_route.odb tools/flow.mk flow/config.mk $(FINAL_SCRIPTS))
+
+$(FLOW_WORK)/eco.inputs: $(FLOW_WORK)/final.done FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/6_final.odb tools/flow.mk flow/config.mk $(ECO_SCRIPTS) $(ECO_SPEFS))
 
 # ---------------------------------------------------------------------------
 # SRAM views
@@ -148,9 +152,40 @@ $(FLOW_WORK)/final.done: $(FLOW_WORK)/final.inputs
 	$(call copy_pin_shapes,$(FLOW_RESULTS)/6_1_merged.gds,$(FLOW_RESULTS)/6_final.gds)
 	touch $@
 
+# The ECO stage repairs the last slew and capacitance misses on the routed
+# database. It starts from the sign-off parasitics of 6_final where a run
+# left them (ECO_PARASITICS), and else extracts the slow corner itself with
+# the kit's worst-case rules.
+ECO_PARASITICS ?= build/signoff/seabreeze_tmo/parasitics
+ECO_SPEFS       = $(wildcard $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef)
+ECO_RC_RULES    = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+eco: $(FLOW_WORK)/eco.done
+
+$(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.inputs
+	ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_RC_RULES=$(ECO_RC_RULES) \
+	  $(call run_stage,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco,7_eco,7_eco)
+	@violations=$$(grep -c "violation type" $(FLOW_WORK)/reports/7_eco_drc.rpt); \
+	  if [ $$violations -gt 0 ]; then echo "ECO routing left $$violations violations."; exit 1; fi
+	$(call merge_gds,$(FLOW_RESULTS)/7_eco.def,$(FLOW_RESULTS)/7_eco_merged.gds)
+	$(call copy_pin_shapes,$(FLOW_RESULTS)/7_eco_merged.gds,$(FLOW_RESULTS)/7_eco.gds)
+	touch $@
+
 # ---------------------------------------------------------------------------
-# GDS pins
+# GDS merge and pins
 # ---------------------------------------------------------------------------
+# The final stage merges through the flow's own target, which reads
+# 6_final.def only, so later stages call the same merge script on their DEF.
+GDS_CELL_FILES = $(wildcard $(FLOW_HOME)/platforms/sky130hd/gds/*.gds) \
+                 $(foreach master,$(SRAM_MASTERS),$(KIT_LIBS)/sky130_sram_macros/gds/$(master).gds)
+
+define merge_gds
+	klayout -zz -rd design_name=seabreeze_tmo -rd in_def=$(abspath $(1)) \
+	  -rd in_files="$(GDS_CELL_FILES)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(abspath $(FLOW_WORK))/objects/klayout.lyt -rd out_file=$(abspath $(2)) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2).log 2>&1 || (tail -20 $(2).log; false)
+endef
+
 define copy_pin_shapes
 	klayout -zz -rd in_gds=$(1) -rd out_gds=$(2) -r flow/gds_pins.py > $(2).log 2>&1 || (cat $(2).log; false)
 	cat $(2).log

@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
-# global_place_finish.tcl : scan chains and their port buffers
+# global_place_finish.tcl : read registers, scan chains, port buffers
 # ---------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] sram_registers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ---------------------------------------------------------------------------

@@ -51,6 +51,16 @@ reason = "the SRAM views' 0.04 ns slew limit on address and mask pins is below w
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
+# The specification has the stream reset clear s_axis_tready at once, so
+# that the port never accepts a beat while the stream side is in reset. The
+# raw reset therefore reaches that flop's clear without a synchronizer.
+[[crossing]]
+scheme = "other"
+from   = ["s_axis_aresetn"]
+to     = ["u_input_fifo.s_axis_tready"]
+modes  = ["func"]
+reason = "s_axis_tready is cleared asynchronously by the stream reset by design and released on s_axis_aclk through the stream reset synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "s_axis_aresetn"]
