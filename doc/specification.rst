@@ -723,35 +723,40 @@ from the synthesized netlist on every run (``flow/floorplan.tcl``).
 
 Every macro keeps port 0 towards a channel, in orientation R0 or MY with its
 pins south, or MX or R180 with its pins north. Neighbours in a row are
-mirrored so that their pin corners face the common 60 um gap, and outer edges
-sit flush with the core edge. Group A faces channel C1 and group B faces
-channel C2, so each vertical adder tree sits between the four macros it
-reads. The floorplan is sketched below in core coordinates (um, rounded).
+mirrored so that their pin corners face the common gap, and outer edges sit
+flush with the core edge. Group A faces channel C1 and group B faces channel
+C2, so each vertical adder tree sits between the four macros it reads. The
+spare width of the three-macro rows goes to their two gaps, 87.4 um each,
+because every net between the macro rows crosses there, and a 60 um gap
+overflowed (run 7 of the run records). The floorplan is sketched below in
+core coordinates (um, rounded).
 
 ::
 
               north pins over the gap and east of u_lb1 only
-         0          683   743        1426  1487        2170     2225
+         0          683   771        1454  1541                2225
     2081 +-----------+-----+-----------+---------------------------+
          | u_lb0  MY | gap | u_lb1  R0 |  east region: lanes,      |
-    1664 +-----------+-----+-----------+  expand, adapt, output    |
-       W | C1  FIFO, decoder, luma, binning, reduce 1              |
-    1464 +-----------+-----+-----------+-----+-----------+---------+
-         | u_lb2 R180| gap | u_lb3  MX | gap | u_st0  MX |  strip  |
-    1048 +-----------+-----+-----------+-----+-----------+         | E
+    1664 +-----------+-----+-----------+  expand, adapt            |
+       W | C1  FIFO, decoder, luma, binning, reduce 1     output   | E
+    1464 +-----------+-----+-----------+-----+---------------------+
+         | u_lb2 R180| gap | u_lb3  MX | gap | u_st0  MX           |
+    1048 +-----------+-----+-----------+-----+---------------------+
     1034 +-----------+-----+-----------+-----+-------+             |
          | u_lb4  MY | gap | u_lb5  R0 | gap | u_st2 |             |
      617 +-----------+-----+-----------+-----+-------+-------------+
          | C2  reduce 2 to 5                                       |
-     417 +-----------+-----+-----------+-----+-----------+         |
-         | u_lb6 R180| gap | u_lb7  MX | gap | u_st1  MX |  strip  |
-       0 +-----------+-----+-----------+-----+-----------+---------+
+     417 +-----------+-----+-----------+-----+---------------------+
+         | u_lb6 R180| gap | u_lb7  MX | gap | u_st1  MX           |
+       0 +-----------+-----+-----------+-----+---------------------+
 
 ``u_st0`` faces C1 and ``u_st1`` faces C2 with their pins north, and
 ``u_st2`` faces C2 with its pins south. The input pins sit at the west mouth
-of C1. The output register sits at the middle of the east edge. If a later
-synthesis gives a core of 2286.5 um or more, the script returns to the plan's
-first arrangement with ``u_st0`` in the north row.
+of C1 and the output pins at its east mouth, where the lanes end, with the
+output register beside them. Each SRAM's 32 read data registers are placed
+beside its ``dout0`` pins, because the read data path has half a period. If a
+later synthesis gives a core of 2286.5 um or more, the script returns to the
+plan's first arrangement with ``u_st0`` in the north row.
 
 12.3 Region budget
 ------------------
@@ -781,10 +786,10 @@ mm2 from the east region first, then from C2 and the gaps below C1.
 ---------
 
 The input stream pins are on the west edge at the mouth of C1, and the output
-stream pins are at the middle of the east edge. The clock, reset and scan
-pins are on the north edge above the two gaps of the north row only, because
-that row stays in place in both revisions and a pin over a macro could not be
-reached. The south edge has no signal pins. The project's floorplan check
+stream pins are on the east edge at the mouth of C1. The clock, reset and scan
+pins are on the north edge above the gap of the north row and east of
+``u_lb1`` only, because that row stays in place in both revisions and a pin
+over a macro could not be reached. The south edge has no signal pins. The project's floorplan check
 fails if a north pin lies over a macro in either revision, and a project
 script compares the pins of the two routed databases.
 
@@ -813,10 +818,13 @@ SRAM counted at 8 mW. Signals route on met1 to met4 only.
 13.2 Clock tree
 ---------------
 
-``core_clk`` enters at the north edge above a row gap and runs down that gap
-to a trunk in the two channels. The tree balances the flops and the SRAM
-clock pins, and each clock gate sits at the root of its branch.
-``s_axis_aclk`` has a small separate tree at the west mouth of C1.
+``core_clk`` enters at the north edge above a row gap. The tree builder
+balances the flops, the clock gates and the SRAM clock pins on one tree,
+bounded to 0.2 ns of skew and 0.15 ns of slew, so the SRAMs are clocked with
+their registers rather than early on a macro tree. After the tree the
+constraints are read again and timing is repaired against the built tree.
+``s_axis_aclk`` has a small separate tree at the west mouth of C1. The
+figures of the built trees are in the run records.
 
 ===============
 14 Verification
