@@ -105,8 +105,9 @@ The findings of the first review are listed below.
      - medium
      - Supply pins and feed points at the west and east ends of the met5
        straps.
-     - planned: the static IR analysis of the sign-off run with those feed
-       points, in both revisions.
+     - rev A: the ``ir`` check of the whole sign-off run, fed at the 152 and
+       154 met5 supply pin shapes at the strap ends, read 0.33% (6.0 mV)
+       against the limit of 3% (run 6). Planned: the same in rev B.
    * - DR-8
      - Counted at their real area, the FIFO flops put region C1 well above its
        density budget, and above any density that routes after repair.
@@ -124,7 +125,8 @@ The findings of the first review are listed below.
      - medium
      - A routing margin between die and core on every side, with the tie
        cells in the nearest gap.
-     - planned: the routing and structure checks of the sign-off run.
+     - the ``routing`` (no open net) and ``structure`` (no undriven macro
+       input) checks of the whole sign-off run passed on rev A (run 6).
    * - DR-10
      - The locked cell limit of twice the plan passes a netlist larger than
        sign-off can handle on one machine.
