@@ -888,5 +888,11 @@ crossings, the power grid, DRC and LVS.
 14.4 Status
 -----------
 
-RTL freeze has not been declared. Results are recorded with the runs
-(``runs/``), and the README gives the measured figures against the targets.
+RTL freeze is declared at commit be1cbd2. The last two RTL changes before it
+came from sign-off reports of routed trials: one advance flop for each unit
+group, after a setup miss of 0.44 ns from the east edge to the decoder, and
+``s_axis_tready`` no longer reading the core reset as data, after the
+crossing check found that flop acting as a synchronizer stage. From freeze on
+the RTL changes only as a patch for an ECO. Results are recorded with the
+runs (``runs/``), and the README gives the measured figures against the
+targets.

@@ -23,15 +23,15 @@ check-regions: $(FLOW_WORK)/place.done
 	$(call region_check,$(REGION_DEF),$(REGION_DIR)/regions.log) || ($(HIDE_INFO) $(REGION_DIR)/regions.log; false)
 	$(HIDE_INFO) $(REGION_DIR)/regions.log
 
-# The broken copy stacks every cell of the expand on the places of the input
-# FIFO's cells, which pushes the region of group A over the limit.
+# The broken copy stacks every cell of the expand and of lane 0 on the places
+# of the input FIFO's cells, which pushes the region of group A over the limit.
 check-regions-bad: $(FLOW_WORK)/place.done
 	mkdir -p $(REGION_DIR)
 	awk 'NR == FNR { if ($$1 == "-" && $$2 ~ /^u_input_fifo\./ && match($$0, /PLACED \( -?[0-9]+ -?[0-9]+ \)/)) \
 	       places[count++] = substr($$0, RSTART, RLENGTH); next } \
-	     $$1 == "-" && $$2 ~ /^u_expand\./ && count > 0 { moved += sub(/PLACED \( -?[0-9]+ -?[0-9]+ \)/, places[moved % count]) } \
+	     $$1 == "-" && $$2 ~ /^u_(expand|lane0)\./ && count > 0 { moved += sub(/PLACED \( -?[0-9]+ -?[0-9]+ \)/, places[moved % count]) } \
 	     { print } \
-	     END { print moved " cells of u_expand moved" > "/dev/stderr"; exit !moved }' \
+	     END { print moved " cells of u_expand and u_lane0 moved" > "/dev/stderr"; exit !moved }' \
 	  $(REGION_DEF) $(REGION_DEF) > $(REGION_DIR)/moved.def
 	! $(call region_check,$(REGION_DIR)/moved.def,$(REGION_DIR)/regions_bad.log)
 	$(HIDE_INFO) $(REGION_DIR)/regions_bad.log

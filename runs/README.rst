@@ -14,15 +14,26 @@ not reached or the figure was not measured.
 
 .. table:: Runs of rev A
 
-   ===  =======  =========  ========  ========  =========  ========  ===  =============  ==========================
-   Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area           Record
-   ===  =======  =========  ========  ========  =========  ========  ===  =============  ==========================
-   1    cbd98e1  synthesis  --        --        --         --        --   46,229 cells   `r01_first_synthesis.rst`_
-   2    cbd98e1  placement  -0.12     -0.91     --         --        --   53.8% / 55.5%  `r02_first_placement.rst`_
-   ===  =======  =========  ========  ========  =========  ========  ===  =============  ==========================
+   ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
+   Run  Commit              Stage                  WNS (ns)         TNS (ns)  Hold (ns)  Overflow        DRC  Area           Record
+   ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
+   1    cbd98e1             synthesis              --               --        --         --              --   46,229 cells   `r01_first_synthesis.rst`_
+   2    cbd98e1             placement              -0.12            -0.91     --         --              --   53.8% / 55.5%  `r02_first_placement.rst`_
+   4    768e2b9             global route           +0.36 (tree)     0         +0.10      45,013          --   54%            `r04_routing_channels.rst`_
+   5    33a9b94             GDS                    +0.15            0         +0.09      5,991           0    41.9%          `r05_first_route.rst`_
+   6    33a9b94             sign-off               +0.133           0         +0.106     --              0    41.9%          `r06_first_signoff.rst`_
+   7    be1cbd2 to d6dbc5d  GDS, sign-off subsets  -2.19 to +0.296  --        +0.081     4,534 to 9,312  0    38.8 to 42.6%  `r07_layout_iterations.rst`_
+   8    d6dbc5d             sign-off, PASS         +0.296           0         +0.081     4,534           0    42.1%          `r08_signoff_pass.rst`_
+   ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
+.. _r04_routing_channels.rst: r04_routing_channels.rst
+.. _r05_first_route.rst: r05_first_route.rst
+.. _r06_first_signoff.rst: r06_first_signoff.rst
+.. _r07_layout_iterations.rst: r07_layout_iterations.rst
+.. _r08_signoff_pass.rst: r08_signoff_pass.rst
 
 The sign-off checks that need only the sources are recorded in
-``r03_function_checks.rst``.
+``r03_function_checks.rst``. The figures of the last whole sign-off run are
+kept in ``signoff.csv``, which that run wrote with ``--record``.
