@@ -34,9 +34,10 @@ The findings of the first review are listed below.
        is taken. A read is issued only when the register is free.
      - testbench runs ``stall_sweep`` (``m_axis_tready`` low for 1, 2 and 3
        cycles from each of 64 start cycles, then toggling each cycle) and
-       ``backpressure``, against the model (run 3). The four-state check
-       ``make xcheck`` covers the outputs after reset. Planned: the same runs
-       on the netlist.
+       ``backpressure``, against the model (run 3), and the same runs on the
+       synthesized and routed netlists from random start states, in the
+       ``gatesim`` check of the whole sign-off (run 8). The four-state check
+       ``make xcheck`` covers the outputs after reset.
    * - DR-2
      - The plan centred the level 4 samples 15 pixels off their true position
        (31 pixels at level 5), so the expand would shift the adaptation map
@@ -71,9 +72,9 @@ The findings of the first review are listed below.
      - testbench runs ``stream_reset``, ``core_reset``, ``reset_sweep`` (each
        reset alone and both together at their minimum lengths, started in
        each of 32 consecutive core cycles of traffic) and ``reset_random``,
-       with an access in the first cycle after each reset (run 3). Planned:
-       the same runs on the netlist from random start states, and the
-       crossings check, in the whole sign-off run.
+       with an access in the first cycle after each reset (run 3), the same
+       runs on both netlists from random start states (``gatesim``), and the
+       ``crossings`` check (run 8).
    * - DR-5
      - A first frame cut short after a core reset left about half of the grid
        rows unwritten. The next frame was no longer a first frame, so it read
