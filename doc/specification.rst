@@ -40,9 +40,11 @@ Gaussian stages to the 1/32 and 1/64 grids. Rows of those grids update the
 adaptation state. The expand reads the state one grid column ahead of the
 pixels and passes each lane the interpolated columns it needs.
 
-Two lanes (parameter ``LANES``, range 1 to 2, set to 2) carry two pixels per
-core cycle, or 212 Mpixel/s, against the 148.5 Mpixel/s of 1080p60 with
-blanking. A single lane cannot carry 1080p60.
+Two lanes carry two pixels per core cycle, or 212 Mpixel/s, against the
+148.5 Mpixel/s of 1080p60 with blanking. A single lane cannot carry 1080p60,
+so the RTL builds exactly two lanes (``LANES`` = 2 in the plan's terms). A
+one-lane build, which would take each beat over two cycles, is not
+implemented.
 
 1.3 Implementation and revisions
 --------------------------------
@@ -64,7 +66,7 @@ pins keep their order and spacing along the new edge.
 2.1 Units
 ---------
 
-The units are listed below with their size at ``LANES`` = 2, planned and as
+The units are listed below with their size at two lanes, planned and as
 counted at the first synthesis (run 1 of the run records). The planned total
 was 90,000 cells. The first synthesis gave 46,229, mainly because each lane
 needs 9,500 cells rather than 31,000, so the planned size is corrected to the
