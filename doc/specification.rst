@@ -43,9 +43,8 @@ pixels and passes each lane the interpolated columns it needs.
 Two lanes carry two pixels per core cycle, or 212 Mpixel/s, against the
 148.5 Mpixel/s of 1080p60 with blanking. A single lane cannot carry 1080p60,
 so the RTL builds exactly two lanes (``LANES`` = 2 in the architecture plan,
-section 1). A
-one-lane build, which would take each beat over two cycles, is not
-implemented.
+section 1). A one-lane build, which would take each beat over two cycles, is
+not implemented.
 
 1.3 Implementation and revisions
 --------------------------------
