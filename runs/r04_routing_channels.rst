@@ -20,10 +20,10 @@ the two channels or a 60 um gap. At each channel cut 300 to 340 nets cross,
 and about 1,050 nets must reach the area east of the macros, against about
 805 free tracks. At 54% the design's half-size cell area shrinks the
 channels to 98 um, while this traffic does not shrink. The hot spot was the
-mouth of the north row's gap, where the pins of four macros meet::
-
-   [INFO GRT-9011] Tightest area (759.0, 1476.6) (786.6, 1504.2) um: 284% of
-   what detailed routing can fill; 9.0% of the die is above 100%.
+mouth of the north row's gap, where the pins of four macros meet: the
+router found that area at 284% of what detailed routing can fill, with 9% of
+the die above 100% (the router's message is in
+``tools/excerpts/global_route.txt``).
 
 Attempts
 ========

@@ -58,11 +58,8 @@ by its own second stage went into every iteration below.
    =====================================  ========  =======  =====================================
 
 b2 failed global routing because 391 nets had to cross the lower middle row
-through the 60 um gap between ``u_lb4`` and ``u_lb5`` against 280 tracks::
-
-   [WARNING GRT-1285] 391 nets must cross the edge of the area from
-   (20.7, 634.8) to (917.7, 1041.9) um, but at these settings the router
-   counts 280 tracks across it
+through the 60 um gap between ``u_lb4`` and ``u_lb5``, against 280 tracks (the
+router's message is in ``tools/excerpts/global_route.txt``).
 
 b3 routed, but the read data register of ``u_st0`` had been pulled 3.8 ns of
 wire away from its macro, on a path of half a period::
