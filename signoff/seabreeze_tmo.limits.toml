@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 180000                       # twice the planned 90,000
+cells = 95000                        # twice the first synthesis, 47,400 cells
 
 [limits]
 ir_drop_pct = 3.0                    # static drop on each rail
@@ -81,3 +81,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 148.4
+
+# Outline at 54% utilization, fixed at RTL freeze: macros 3,036,108 um2 plus
+# 618,400 um2 of cells with scan flops over 0.54 gives a core of 4,181,200 um2;
+# with the 15 um die margin on each side the die is 4,312,000 um2.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4312000
