@@ -10,6 +10,8 @@ JOBS    ?= 4
 include tools/sim.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/cut.mk
+include flow/revision_checks.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
