@@ -75,13 +75,16 @@ $(FLOW_WORK)/eco.inputs: $(FLOW_WORK)/final.done FORCE
 # ---------------------------------------------------------------------------
 # SRAM views
 # ---------------------------------------------------------------------------
-# Run-time copies of the kit's views: the Liberty without its 0.04 ns slew
-# limit, and the LEF with a gate area on every input for antenna repair.
-$(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(KIT_LIBS)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+# Run-time copies of the kit's views: the Liberty with a slew limit of
+# 0.5 ns on every SRAM input in place of its 0.04 ns on address and mask
+# pins, which no cell drives, and the LEF with a gate area on every input
+# for antenna repair.
+$(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(KIT_LIBS)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib flow/flow.mk
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed -e 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' \
+	    -e '/^ *\(bus(din[01])\|pin(csb[01])\|pin(web0)\|pin(clk[01])\) *{/a\        max_transition : 0.5 ;' $< > $@
 
-$(MACRO_VIEWS)/%.lef: $(KIT_LIBS)/sky130_sram_macros/lef/%.lef
+$(MACRO_VIEWS)/%.lef: $(KIT_LIBS)/sky130_sram_macros/lef/%.lef flow/flow.mk
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
