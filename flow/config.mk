@@ -46,10 +46,15 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C
 # flow/floorplan.tcl after synthesis and kept in the file included here.
 -include $(WORK_HOME)/floorplan_size.mk
 
+# The macro arrangement, described in flow/floorplan.tcl
+export FLOORPLAN_ARRANGEMENT ?= spine
+export FLOORPLAN_MIN_GAP ?= 20
+
 export POST_SYNTH_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+export PDN_STRAP_PITCH    ?= 81.42
 export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # The floorplan gives each SRAM its own port 1 tie in the nearest gap, so
@@ -69,7 +74,7 @@ export IO_PLACER_V       = met2
 # ---------------------------------------------------------------------------
 # Cells and taps take about 60% of the free core, so the placer aims a
 # little above that and leaves the rest spread for repair and the tree.
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY ?= 0.57
 
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cell_padding.tcl
 

@@ -17,13 +17,13 @@ set die_margin_y [expr {6 * $row_height}]
 # SRAM outline, from the kit's LEF
 set wide_width   683.10
 set wide_height  416.54
+set small_width  479.78
 set small_height 397.50
 
 # Spacing between macros
-set gap          60.0
+set min_gap      60.0
 set back_to_back 14.0
 set min_channel  60.0
-set routing_channel 200.0
 
 # ---------------------------------------------------------------------------
 # Core size
@@ -31,6 +31,7 @@ set routing_channel 200.0
 if {[llength [$block getRows]] == 0} {
   set target_utilization 0.54
   set aspect_ratio       1.1
+  set die_area_goal      4312000.0
 
   # Cell area as it will stand after the scan swap, taps excluded
   set cell_area  0.0
@@ -55,41 +56,26 @@ if {[llength [$block getRows]] == 0} {
   }
   set core_area [expr {$macro_area + $cell_area / $target_utilization}]
 
-  # Three wide SRAMs and two gaps make the widest row, 2169.3 um. Rev B
-  # takes 2.5% of the width, so the plan's north row with u_st0, which must
-  # also clear rev B's edge by a gap, needs a core of 2286.5 um. Ten wide
-  # SRAMs need two such rows in four, so no core can be narrower than
-  # 2224.9 um, or rev B could not hold them.
-  set plan_width [expr {(3 * $wide_width + 2 * $gap + $gap) / 0.975}]
-  set row_width  [expr {(3 * $wide_width + 2 * $gap) / 0.975}]
-
-  # A smaller design keeps 54% and the plan's rearranged rows, and widens
-  # the core past 1.1 to 1 where it must, rather than lowering utilization.
-  set width [expr {sqrt($core_area * $aspect_ratio)}]
-  if {$width >= $plan_width} {
-    set arrangement plan
-  } else {
-    set arrangement st0_middle
-    set width [expr {max($width, $row_width)}]
-  }
+  # Rev B is 2.5% narrower and must still hold three wide SRAMs side by side
+  # with two 60 um gaps, so no core can be narrower than 2224.9 um.
+  set min_gap   $::env(FLOORPLAN_MIN_GAP)
+  set min_width [expr {(3 * $wide_width + 2 * $min_gap) / 0.975}]
+  set width  [expr {max(sqrt($core_area * $aspect_ratio), $min_width)}]
   set sites  [expr {int(ceil($width / $site_width))}]
   set width  [expr {$sites * $site_width}]
-  set rows   [expr {int(ceil($core_area / $width / $row_height))}]
 
-  # Each channel must carry the port 0 nets of six SRAMs and every net that
-  # crosses between the macro rows, since the macros block met1 to met4. At
-  # 54% this design's channels are 98 um and global routing overflowed by
-  # 45,000 tracks; 150 and 175 um channels failed too, and 200 um routed. The
-  # core is therefore made tall enough for two 200 um channels, and the
-  # utilization falls below 54% where the cells alone would need less.
-  set routing_rows [expr {int(ceil((4 * $wide_height + $back_to_back + 2 * $routing_channel) / $row_height))}]
-  set rows   [expr {max($rows, $routing_rows)}]
+  # Whole rows are taken off rather than added, so that utilization stays
+  # at 54% or above and the die within the outline goal.
+  set rows   [expr {int(floor($core_area / $width / $row_height))}]
+  while {($width + 2 * $die_margin_x) * ($rows * $row_height + 2 * $die_margin_y) > $die_area_goal} {
+    incr rows -1
+  }
   set height [expr {$rows * $row_height}]
 
   set channel [expr {($height - 4 * $wide_height - $back_to_back) / 2}]
   if {$channel < $min_channel} {
-    utl::error FLW 901 [format "Four SRAM rows leave channels of %.1f um in a core of %.1f x %.1f um at %.0f%% utilization." \
-      $channel $width $height [expr {100 * $target_utilization}]]
+    utl::error FLW 901 [format "Four SRAM rows leave channels of %.1f um in a core of %.1f x %.1f um." \
+      $channel $width $height]
   }
 
   set core_x0 $die_margin_x
@@ -102,17 +88,16 @@ if {[llength [$block getRows]] == 0} {
   set size_file [open $::env(WORK_HOME)/floorplan_size.mk w]
   puts $size_file "# Written by flow/floorplan.tcl from the synthesized netlist"
   puts $size_file [format "# cell area %.1f um2 with scan flops, macro area %.1f um2" $cell_area $macro_area]
-  puts $size_file [format "# core %.2f x %.2f um, channels %.1f um, %s arrangement" $width $height $channel $arrangement]
-  puts $size_file [format "# utilization %.1f%% (cells over core less macros)" [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
+  puts $size_file [format "# core %.2f x %.2f um, channels %.1f um, die %.0f um2" $width $height $channel [expr {$die_x1 * $die_y1}]]
+  puts $size_file [format "# utilization %.2f%% (cells over core less macros)" [expr {100.0 * $cell_area / ($width * $height - $macro_area)}]]
   puts $size_file [format "export DIE_AREA  = 0 0 %.2f %.2f" $die_x1 $die_y1]
   puts $size_file [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
-  puts $size_file "export FLOORPLAN_ARRANGEMENT = $arrangement"
   close $size_file
   return
 }
 
 # ---------------------------------------------------------------------------
-# Macro rows
+# Macro grid
 # ---------------------------------------------------------------------------
 set core    [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -122,41 +107,122 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set height  [expr {$core_y1 - $core_y0}]
 set channel [expr {($height - 4 * $wide_height - $back_to_back) / 2}]
 
-# Rows from south to north. The middle rows stand back to back, and every
-# row faces a channel with the pin edge of its macros.
-set row_south  $core_y0
-set row_lower  [expr {$core_y0 + $row_height * ceil(($wide_height + $channel) / $row_height)}]
-set row_upper  [expr {$row_lower + $wide_height + $back_to_back}]
-set row_north  [expr {$core_y1 - $wide_height}]
+proc snap {value step} {
+  return [expr {$step * ceil($value / $step - 1e-9)}]
+}
 
-# The rows of three wide macros have room to spare in this core, and it goes
-# to their two gaps, where the nets between the macro rows cross. With 60 um
-# gaps, 391 nets had to cross the lower middle row against 280 tracks.
-set gap [expr {$site_width * floor(($core_x1 - $core_x0 - 3 * $wide_width) / 2 / $site_width)}]
+# Three columns and four rows. Rows R1 and R3 have their pins south, R2 and
+# R4 north, so R1 and R2 face channel C1 and R3 and R4 face channel C2. R2
+# and R3 stand back to back.
+set gap      [expr {$site_width * floor(($core_x1 - $core_x0 - 3 * $wide_width) / 2 / $site_width)}]
+set column_w $core_x0
+set column_m [expr {$core_x0 + [snap [expr {$wide_width + $gap}] $site_width]}]
+set column_e [expr {$core_x1 - [snap $wide_width $site_width]}]
 
-set column_0 $core_x0
-set column_1 [expr {$core_x0 + $site_width * ceil(($wide_width + $gap) / $site_width)}]
-set column_2 [expr {$column_1 + $site_width * ceil(($wide_width + $gap) / $site_width)}]
+set row_4 $core_y0
+set row_3 [expr {$core_y0 + [snap [expr {$wide_height + $channel}] $row_height]}]
+set row_2 [expr {$row_3 + [snap [expr {$wide_height + $back_to_back}] $row_height]}]
+set row_1 [expr {$core_y1 - $wide_height}]
 
 # Port 0 lies on the south edge and the south end of the west edge in R0.
-# MY puts it south and east, MX north and west, R180 north and east, so
-# neighbours face a shared gap with their pin corners.
-set sram_places [dict create \
-  u_lb0 [list $column_0 $row_north MY]   u_lb1 [list $column_1 $row_north R0] \
-  u_lb2 [list $column_0 $row_upper R180] u_lb3 [list $column_1 $row_upper MX] \
-  u_lb4 [list $column_0 $row_lower MY]   u_lb5 [list $column_1 $row_lower R0] \
-  u_lb6 [list $column_0 $row_south R180] u_lb7 [list $column_1 $row_south MX] \
-  u_st1 [list $column_2 $row_south MX]]
+proc facing {pins side} {
+  return [dict get {S,W R0 S,E MY N,W MX N,E R180} "$pins,$side"]
+}
 
-# The plan keeps u_st0 in the north row. A narrower core takes it into the
-# upper middle row, facing channel 1 and the second gap as u_lb1 did, and
-# u_st2 into the lower one, facing channel 2 and the east region.
-if {$::env(FLOORPLAN_ARRANGEMENT) eq "plan"} {
-  dict set sram_places u_st0 [list $column_2 $row_north R0]
-  dict set sram_places u_st2 [list $column_2 [expr {$row_upper + $wide_height - $small_height}] R180]
+# ---------------------------------------------------------------------------
+# Arrangements
+# ---------------------------------------------------------------------------
+# Each entry is the wrapper, its lower left corner and its orientation.
+set arrangement $::env(FLOORPLAN_ARRANGEMENT)
+
+if {$arrangement eq "spine"} {
+  # Group A fills the west column and group B the east one, each pair of
+  # SRAMs facing a channel that opens into the centre. The state SRAMs stand
+  # at the top and bottom of the centre column with u_st2 half way up, so
+  # the expand, lanes and most logic share one open region in the middle.
+  set centre_bottom [expr {$row_4 + $wide_height}]
+  set st2_y  [snap [expr {($centre_bottom + $row_1 - $small_height) / 2 - $core_y0}] $row_height]
+  set st2_x  [expr {$core_x0 + [snap [expr {($core_x1 - $core_x0 - $small_width) / 2}] $site_width]}]
+  set sram_places [dict create \
+    u_lb0 [list $column_w $row_1 [facing S E]] \
+    u_lb1 [list $column_w $row_2 [facing N E]] \
+    u_lb2 [list $column_e $row_1 [facing S W]] \
+    u_lb3 [list $column_e $row_2 [facing N W]] \
+    u_lb4 [list $column_w $row_3 [facing S E]] \
+    u_lb5 [list $column_w $row_4 [facing N E]] \
+    u_lb6 [list $column_e $row_3 [facing S W]] \
+    u_lb7 [list $column_e $row_4 [facing N W]] \
+    u_st0 [list $column_m $row_1 [facing S E]] \
+    u_st1 [list $column_m $row_4 [facing N E]] \
+    u_st2 [list $st2_x [expr {$core_y0 + $st2_y}] [facing S W]]]
+
+  # Inputs at the west mouth of the upper channel, outputs at the east one
+  set west_pin_y  [expr {($row_2 + $wide_height + $row_1) / 2}]
+  set east_pin_y  $west_pin_y
+
+  # North pins over the gap west of u_st0. Rev B takes a strip of 2.5% of
+  # the die width, in whole pairs of sites, and its two gaps share what is
+  # left, so the pins sit over the middle of rev B's narrower gap, which
+  # lies inside rev A's.
+  set die_width  [expr {$core_x1 + $core_x0}]
+  set strip      [expr {2 * $site_width * ceil(0.025 * $die_width / (2 * $site_width))}]
+  set gap_b      [expr {$site_width * floor(($core_x1 - $core_x0 - $strip - 3 * $wide_width) / 2 / $site_width)}]
+  set north_pitch 0.92
+  set north_groups [list [expr {$column_w + $wide_width + $gap_b / 2}] \
+    [list scan_in\[7\] scan_mode core_rst_n core_clk scan_en scan_out\[7\] \
+          scan_in\[0\] scan_out\[0\] scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\] scan_in\[3\] scan_out\[3\] \
+          scan_in\[4\] scan_out\[4\] scan_in\[5\] scan_out\[5\] scan_in\[6\] scan_out\[6\]]]
+} elseif {$arrangement eq "rows"} {
+  # Group A faces C1 and group B C2 around the first gap, each group about
+  # the crossing where its adder tree sits. The state SRAMs fill the east
+  # column below an open region that holds the lanes.
+  set sram_places [dict create \
+    u_lb0 [list $column_w $row_1 [facing S E]] \
+    u_lb1 [list $column_m $row_1 [facing S W]] \
+    u_lb2 [list $column_w $row_2 [facing N E]] \
+    u_lb3 [list $column_m $row_2 [facing N W]] \
+    u_st0 [list $column_e $row_2 [facing N W]] \
+    u_lb4 [list $column_w $row_3 [facing S E]] \
+    u_lb5 [list $column_m $row_3 [facing S W]] \
+    u_st2 [list $column_e $row_3 [facing S W]] \
+    u_lb6 [list $column_w $row_4 [facing N E]] \
+    u_lb7 [list $column_m $row_4 [facing N W]] \
+    u_st1 [list $column_e $row_4 [facing N W]]]
+
+  set west_pin_y  [expr {($row_2 + $wide_height + $row_1) / 2}]
+  set east_pin_y  $west_pin_y
+  set north_groups [list \
+    [expr {$column_w + $wide_width + $gap / 2}] [list scan_in\[7\] scan_mode core_rst_n core_clk scan_en scan_out\[7\]] \
+    [expr {$column_m + $wide_width + $gap / 2}] [list scan_in\[0\] scan_out\[0\] scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\] \
+                                                  scan_in\[3\] scan_out\[3\] scan_in\[4\] scan_out\[4\] scan_in\[5\] scan_out\[5\] scan_in\[6\] scan_out\[6\]]]
+} elseif {$arrangement eq "bridge"} {
+  # The empty slot of the grid is the middle of R2, and u_st2, the narrow
+  # SRAM, takes the middle of R3 against its west gap. The two channels are
+  # joined there by an open bridge. Group A faces C1, group B C2, and the
+  # state SRAMs stand back to back at the east end of the bridge.
+  set sram_places [dict create \
+    u_lb0 [list $column_w $row_1 [facing S E]] \
+    u_lb1 [list $column_m $row_1 [facing S W]] \
+    u_lb3 [list $column_e $row_1 [facing S W]] \
+    u_lb2 [list $column_w $row_2 [facing N E]] \
+    u_st0 [list $column_e $row_2 [facing N W]] \
+    u_lb4 [list $column_w $row_3 [facing S E]] \
+    u_st2 [list $column_m [expr {$row_3 + $wide_height - $small_height}] [facing N E]] \
+    u_st1 [list $column_e $row_3 [facing S W]] \
+    u_lb5 [list $column_w $row_4 [facing N E]] \
+    u_lb6 [list $column_m $row_4 [facing N W]] \
+    u_lb7 [list $column_e $row_4 [facing N W]]]
+
+  set west_pin_y  [expr {($row_2 + $wide_height + $row_1) / 2}]
+  set east_pin_y  $west_pin_y
+
+  # North pins over the two gaps of R1
+  set north_groups [list \
+    [expr {$column_w + $wide_width + $gap / 2}] [list scan_in\[7\] scan_mode core_rst_n core_clk scan_en scan_out\[7\]] \
+    [expr {$column_m + $wide_width + $gap / 2}] [list scan_in\[0\] scan_out\[0\] scan_in\[1\] scan_out\[1\] scan_in\[2\] scan_out\[2\] \
+                                                  scan_in\[3\] scan_out\[3\] scan_in\[4\] scan_out\[4\] scan_in\[5\] scan_out\[5\] scan_in\[6\] scan_out\[6\]]]
 } else {
-  dict set sram_places u_st0 [list $column_2 $row_upper MX]
-  dict set sram_places u_st2 [list $column_2 $row_lower MY]
+  utl::error FLW 904 "Unknown floorplan arrangement $arrangement."
 }
 
 set srams {}
@@ -181,38 +247,53 @@ if {[dict size $srams] != 11} {
 # ---------------------------------------------------------------------------
 # Channel mouths
 # ---------------------------------------------------------------------------
-# Soft blockages keep the global placer out of the end of each gap that
-# opens on a channel, where the pins of four macros meet and the router
-# needs the room. A gap exists only where a macro stands on both sides.
+# Soft blockages keep the global placer out of the end of each gap between
+# two macros of a row that opens on a channel, where the pins of both meet
+# and the router needs the room.
 set mouth_depth 50.0
-foreach {row_y mouth} [list $row_south top $row_lower bottom $row_upper top $row_north bottom] {
-  foreach {left right} [list $column_0 $column_1 $column_1 $column_2] {
-    set closed 0
-    foreach place [dict values $sram_places] {
-      lassign $place x y
-      if {$x == $right && $y >= $row_y && $y < $row_y + $wide_height} {
-        set closed 1
-      }
-    }
-    if {!$closed} {
+dict for {left_name left} $sram_places {
+  lassign $left left_x left_y left_orientation
+  set left_master [[dict get $srams $left_name] getMaster]
+  set left_x1 [expr {$left_x + [$left_master getWidth] / double($dbu)}]
+  dict for {right_name right} $sram_places {
+    lassign $right right_x right_y right_orientation
+    set gap_width [expr {$right_x - $left_x1}]
+    if {$gap_width <= 0 || $gap_width > 300.0 || abs($right_y - $left_y) > 20.0} {
       continue
     }
-    set x0 [expr {$left + $wide_width}]
-    set x1 [expr {$x0 + $gap}]
-    if {$mouth eq "top"} {
-      set y1 [expr {$row_y + $wide_height}]
-      set y0 [expr {$y1 - $mouth_depth}]
-    } else {
-      set y0 $row_y
-      set y1 [expr {$row_y + $mouth_depth}]
+    set left_pins  [expr {$left_orientation in {R0 MY} ? "S" : "N"}]
+    set right_pins [expr {$right_orientation in {R0 MY} ? "S" : "N"}]
+    if {$left_pins ne $right_pins} {
+      continue
     }
-    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    set y_low  [expr {max($left_y, $right_y)}]
+    set y_high [expr {min($left_y + [$left_master getHeight] / double($dbu), $right_y + [[[dict get $srams $right_name] getMaster] getHeight] / double($dbu))}]
+    if {$left_pins eq "S"} {
+      create_blockage -region [list $left_x1 $y_low $right_x [expr {$y_low + $mouth_depth}]] -soft
+      set pocket [list $left_x1 [expr {$y_low + $mouth_depth}] $right_x $y_high]
+    } else {
+      create_blockage -region [list $left_x1 [expr {$y_high - $mouth_depth}] $right_x $y_high] -soft
+      set pocket [list $left_x1 $y_low $right_x [expr {$y_high - $mouth_depth}]]
+    }
+
+    # The rest of a narrow gap is a pocket that opens only at its mouth.
+    # Global placement is kept out of it, so that its tracks are left to the
+    # pins and the wires that pass, and only repair and legalization put
+    # cells there.
+    if {$gap_width < 100.0} {
+      create_blockage -region $pocket -soft
+    }
   }
 }
 
 # ---------------------------------------------------------------------------
 # SRAM port 1 ties
 # ---------------------------------------------------------------------------
+# The rows are cut at the macro halos first. A row that holds a placed cell
+# is not cut later, and a tie standing on a whole row would leave that row
+# running under the macros beside it.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
 # Port 1 is unused. Each SRAM gets its own tie cell in the row piece nearest
 # its port 1 inputs, rather than one tie net across the die.
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
@@ -304,45 +385,36 @@ set die    [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# West: the input stream at the mouth of channel 1
+# West: the input stream
 set west_pins [list s_axis_aclk s_axis_aresetn s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser\[1\] s_axis_tuser\[0\]]
 for {set bit 71} {$bit >= 0} {incr bit -1} {
   lappend west_pins "s_axis_tdata\[$bit\]"
 }
 set west_pitch 1.36
-set y [expr {($row_upper + $wide_height + $row_north) / 2 + $west_pitch * ([llength $west_pins] - 1) / 2}]
+set y [expr {$west_pin_y + $west_pitch * ([llength $west_pins] - 1) / 2}]
 foreach pin $west_pins {
   place_pin -pin_name $pin -layer met3 -location [list 0 $y] -force_to_die_boundary
   set y [expr {$y - $west_pitch}]
 }
 
-# East: the output stream at the east mouth of channel 1
-# The output register sits next to these pins. With the gaps widened, the
-# state SRAMs reach the east core edge in the middle rows, so the pins face
-# the channel, where the lanes end, rather than the middle of the edge.
+# East: the output stream, with the output register beside it
 set east_pins [list m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser]
 for {set bit 63} {$bit >= 0} {incr bit -1} {
   lappend east_pins "m_axis_tdata\[$bit\]"
 }
 set east_pitch 1.36
-set y [expr {($row_upper + $wide_height + $row_north) / 2 + $east_pitch * ([llength $east_pins] - 1) / 2}]
+set y [expr {$east_pin_y + $east_pitch * ([llength $east_pins] - 1) / 2}]
 foreach pin $east_pins {
   place_pin -pin_name $pin -layer met3 -location [list $die_x1 $y] -force_to_die_boundary
   set y [expr {$y - $east_pitch}]
 }
 
-# North: clock, reset and scan above the north row's gaps only, so that
-# they stay clear of the macros in both revisions. Chain 7 is the stream
-# chain and enters beside the core clock.
-set north_pitch 1.84
-set gap_1_pins [list scan_in\[7\] scan_mode core_rst_n core_clk scan_en scan_out\[7\]]
-set gap_2_pins {}
-for {set chain 0} {$chain < 7} {incr chain} {
-  lappend gap_2_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+# North: clock, reset and scan, over free core in both revisions. Chain 7
+# is the stream chain and enters beside the core clock.
+if {![info exists north_pitch]} {
+  set north_pitch 1.84
 }
-set gap_1_x [expr {$column_0 + $wide_width + $gap / 2}]
-set gap_2_x [expr {$column_1 + $wide_width + $gap / 2}]
-foreach {pins centre} [list $gap_1_pins $gap_1_x $gap_2_pins $gap_2_x] {
+foreach {centre pins} $north_groups {
   set x [expr {$centre - $north_pitch * ([llength $pins] - 1) / 2}]
   foreach pin $pins {
     place_pin -pin_name $pin -layer met2 -location [list $x $die_y1] -force_to_die_boundary

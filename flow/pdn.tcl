@@ -68,7 +68,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core and the SRAMs out to the die edge, where the supply pins sit.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+set strap_pitch $::env(PDN_STRAP_PITCH)
+add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_stripe -grid core_grid -layer met5 -width 1.60 -pitch 27.20 -offset 13.60 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
