@@ -90,9 +90,11 @@ if {$stage eq "floorplan"} {
 # ---------------------------------------------------------------------------
 # Macro orientation and keep-outs
 # ---------------------------------------------------------------------------
-# Port 0 must face a channel: in front of its pins there must be 60 um of
-# core free of any other macro, on each edge that holds them.
-set clearance 60.0
+# Port 0 must face a channel: in front of the pins on its long edge there
+# must be 60 um of core free of any other macro. The ten pins at the pin
+# corner of the short edge face a column gap, which keeps 20 um in rev B.
+set clearance       60.0
+set side_clearance  20.0
 foreach macro $macros {
   set name [$macro getName]
   set orientation [$macro getOrient]
@@ -118,11 +120,16 @@ foreach macro $macros {
   dict for {edge points} $edges {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
+    if {$edge in {west east}} {
+      set depth $side_clearance
+    } else {
+      set depth $clearance
+    }
     switch $edge {
-      south { set front [list [tcl::mathfunc::min {*}$xs] [expr {$y0 - $clearance}] [tcl::mathfunc::max {*}$xs] $y0] }
-      north { set front [list [tcl::mathfunc::min {*}$xs] $y1 [tcl::mathfunc::max {*}$xs] [expr {$y1 + $clearance}]] }
-      west  { set front [list [expr {$x0 - $clearance}] [tcl::mathfunc::min {*}$ys] $x0 [tcl::mathfunc::max {*}$ys]] }
-      east  { set front [list $x1 [tcl::mathfunc::min {*}$ys] [expr {$x1 + $clearance}] [tcl::mathfunc::max {*}$ys]] }
+      south { set front [list [tcl::mathfunc::min {*}$xs] [expr {$y0 - $depth}] [tcl::mathfunc::max {*}$xs] $y0] }
+      north { set front [list [tcl::mathfunc::min {*}$xs] $y1 [tcl::mathfunc::max {*}$xs] [expr {$y1 + $depth}]] }
+      west  { set front [list [expr {$x0 - $depth}] [tcl::mathfunc::min {*}$ys] $x0 [tcl::mathfunc::max {*}$ys]] }
+      east  { set front [list $x1 [tcl::mathfunc::min {*}$ys] [expr {$x1 + $depth}] [tcl::mathfunc::max {*}$ys]] }
     }
     lassign $front fx0 fy0 fx1 fy1
     set free [expr {$fx0 >= $core_x0 && $fy0 >= $core_y0 && $fx1 <= $core_x1 && $fy1 <= $core_y1}]
@@ -134,7 +141,7 @@ foreach macro $macros {
         set free 0
       }
     }
-    check $free "$name port 0 pins on its $edge edge face $clearance um of free core"
+    check $free "$name port 0 pins on its $edge edge face $depth um of free core"
   }
 }
 
@@ -152,43 +159,6 @@ if {$stage eq "place"} {
     }
   }
   check [expr {$intruders == 0}] "no cell within 2 um of a macro ($intruders found)"
-}
-
-# ---------------------------------------------------------------------------
-# Regions
-# ---------------------------------------------------------------------------
-# The region budget splits the core at x = 860 um. West of it, channel 1
-# with its row gaps lies north of the core's middle and channel 2 south.
-if {$stage eq "place"} {
-  set split_x [expr {$core_x0 + 860.0}]
-  set split_y [expr {($core_y0 + $core_y1) / 2}]
-  set regions [dict create \
-    C1   [list $core_x0 $split_y $split_x $core_y1] \
-    C2   [list $core_x0 $core_y0 $split_x $split_y] \
-    east [list $split_x $core_y0 $core_x1 $core_y1]]
-  dict for {region bounds} $regions {
-    lassign $bounds x0 y0 x1 y1
-    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
-    foreach macro $macros {
-      set box [$macro getBBox]
-      set overlap_x [expr {min($x1, [microns [$box xMax]]) - max($x0, [microns [$box xMin]])}]
-      set overlap_y [expr {min($y1, [microns [$box yMax]]) - max($y0, [microns [$box yMin]])}]
-      if {$overlap_x > 0 && $overlap_y > 0} {
-        set free [expr {$free - $overlap_x * $overlap_y}]
-      }
-    }
-    set used 0.0
-    foreach cell $cells {
-      set box [$cell getBBox]
-      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set used [expr {$used + [microns [$box getDX]] * [microns [$box getDY]]}]
-      }
-    }
-    set density [expr {100.0 * $used / $free}]
-    check [expr {$density <= 60.0}] [format "region %s at %.1f%% of %.3f mm2, 60%% at most" $region $density [expr {$free / 1e6}]]
-  }
 }
 
 # ---------------------------------------------------------------------------

@@ -52,63 +52,47 @@ if {$counts ne {4 4 3}} {
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
-# The groups share the west part of the core. They divide at the middle of
-# the space between group A's lowest macros and group B's highest, and end
-# half way across the gap to the state SRAMs. The east region is the rest.
+# The side columns are the macros flush with the core's west and east edges.
+# Each column, and the centre between them, is split at half the core's
+# height.
 proc extent {boxes index function} {
   return [tcl::mathfunc::$function {*}[lmap box $boxes { lindex $box $index }]]
 }
 
-set line_buffers [concat [dict get $groups group_a] [dict get $groups group_b]]
-set buffers_east [extent $line_buffers 2 max]
-set state_west   [extent [dict get $groups state] 0 min]
-if {$state_west < $buffers_east} {
-  puts "REGIONS FAIL the state SRAMs do not lie east of the line buffers"
+set all_macros [concat [dict get $groups group_a] [dict get $groups group_b] [dict get $groups state]]
+set west_column [lmap box $all_macros { expr {abs([lindex $box 0] - $core_x0) < 0.01 ? $box : [continue]} }]
+set east_column [lmap box $all_macros { expr {abs([lindex $box 2] - $core_x1) < 0.01 ? $box : [continue]} }]
+if {[llength $west_column] == 0 || [llength $east_column] == 0} {
+  puts "REGIONS FAIL no macro column stands on the core's west or east edge"
   exit 1
 }
-set split_x [expr {($buffers_east + $state_west) / 2}]
-set split_y [expr {([extent [dict get $groups group_a] 1 min] + [extent [dict get $groups group_b] 3 max]) / 2}]
+set west_x [extent $west_column 2 max]
+set east_x [extent $east_column 0 min]
+set split_y [expr {($core_y0 + $core_y1) / 2}]
 
 set regions [dict create \
-  group_a [list $core_x0 $split_y $split_x $core_y1] \
-  group_b [list $core_x0 $core_y0 $split_x $split_y] \
-  east    [list $split_x $core_y0 $core_x1 $core_y1]]
+  west_upper   [list $core_x0 $split_y $west_x  $core_y1] \
+  west_lower   [list $core_x0 $core_y0 $west_x  $split_y] \
+  centre_upper [list $west_x  $split_y $east_x  $core_y1] \
+  centre_lower [list $west_x  $core_y0 $east_x  $split_y] \
+  east_upper   [list $east_x  $split_y $core_x1 $core_y1] \
+  east_lower   [list $east_x  $core_y0 $core_x1 $split_y]]
 
 # ---------------------------------------------------------------------------
 # Free area
 # ---------------------------------------------------------------------------
-# Row area inside the region, less the parts of each row that a macro or a
-# hard blockage covers
+# The region less the macro footprints and hard blockages, as utilization is
+# measured
 dict for {region bounds} $regions {
   lassign $bounds x0 y0 x1 y1
-  set free 0.0
-  foreach row [$block getRows] {
-    lassign [box_microns [$row getBBox]] row_x0 row_y0 row_x1 row_y1
-    set height [expr {min($row_y1, $y1) - max($row_y0, $y0)}]
-    set left   [expr {max($row_x0, $x0)}]
-    set right  [expr {min($row_x1, $x1)}]
-    if {$height <= 0 || $right <= $left} {
-      continue
+  set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    set overlap_x [expr {min($x1, $ox1) - max($x0, $ox0)}]
+    set overlap_y [expr {min($y1, $oy1) - max($y0, $oy0)}]
+    if {$overlap_x > 0 && $overlap_y > 0} {
+      set free [expr {$free - $overlap_x * $overlap_y}]
     }
-
-    set covered {}
-    foreach obstacle $obstacles {
-      lassign $obstacle ox0 oy0 ox1 oy1
-      if {$ox0 < $right && $ox1 > $left && $oy0 < $row_y1 && $oy1 > $row_y0} {
-        lappend covered [list [expr {max($ox0, $left)}] [expr {min($ox1, $right)}]]
-      }
-    }
-    set open_length [expr {$right - $left}]
-    set reach $left
-    foreach span [lsort -real -index 0 $covered] {
-      lassign $span start end
-      set start [expr {max($start, $reach)}]
-      if {$end > $start} {
-        set open_length [expr {$open_length - ($end - $start)}]
-        set reach $end
-      }
-    }
-    set free [expr {$free + $open_length * $height}]
   }
   dict set free_area $region $free
   dict set cell_area $region 0.0
@@ -118,12 +102,20 @@ dict for {region bounds} $regions {
 # ---------------------------------------------------------------------------
 # Cell area
 # ---------------------------------------------------------------------------
-# A cell counts in the region that holds its centre.
+# A cell counts in the region that holds its centre. The budget is the
+# synthesized netlist's, so the cells that the layout adds (repair and tree
+# buffers, ties, antenna diodes) are left out. Synthesis names every cell
+# by its unit, or _N_ at the top.
 set outside 0
+set added   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![string match CORE* [$master getType]] ||
       [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {(fill|decap|tapvpwrvgnd)} [$master getName]]} {
+    continue
+  }
+  if {[string first . [$inst getName]] < 0 && ![regexp {^_\d+_$} [$inst getName]]} {
+    incr added
     continue
   }
   lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
@@ -148,7 +140,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
-puts [format "%-8s %9s %9s %9s %9s %10s %8s %10s %8s  %s" \
+puts [format "%-12s %9s %9s %9s %9s %10s %8s %10s %8s  %s" \
   region x0_um y0_um x1_um y1_um free_mm2 cells cells_mm2 density result]
 set failures 0
 set total_free  0.0
@@ -167,12 +159,13 @@ dict for {region bounds} $regions {
     set result FAIL
     incr failures
   }
-  puts [format "%-8s %9.2f %9.2f %9.2f %9.2f %10.4f %8d %10.4f %7.2f%%  %s" \
+  puts [format "%-12s %9.2f %9.2f %9.2f %9.2f %10.4f %8d %10.4f %7.2f%%  %s" \
     $region {*}$bounds [expr {$free / 1e6}] $count [expr {$used / 1e6}] $density $result]
 }
-puts [format "%-8s %9s %9s %9s %9s %10.4f %8d %10.4f %7.2f%%" total "" "" "" "" \
+puts [format "%-12s %9s %9s %9s %9s %10.4f %8d %10.4f %7.2f%%" total "" "" "" "" \
   [expr {$total_free / 1e6}] $total_count [expr {$total_cells / 1e6}] [expr {100.0 * $total_cells / $total_free}]]
 
+puts "$added cells added by the layout are not counted"
 if {$outside > 0} {
   puts "REGIONS FAIL $outside cells lie outside the core"
   exit 1
