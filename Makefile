@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/cut.mk
 include flow/revision_checks.mk
+include flow/views.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
