@@ -10,9 +10,11 @@ JOBS    ?= 4
 include tools/sim.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/eco.mk
 include flow/cut.mk
 include flow/revision_checks.mk
 include flow/views.mk
+include flow/revb.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -40,7 +42,7 @@ early: $(FLOW_WORK)/place.done
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro, an unconnected supply, an open net, a router violation or
 # negative slack that signoff/pending does not list.
-routed: $(FLOW_WORK)/final.done
+routed: $(FLOW_WORK)/eco.done
 	$(SIGNOFF) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack -j $(JOBS) --out $(BUILD)/signoff/routed
 
 # ---------------------------------------------------------------------------
@@ -57,7 +59,7 @@ test:
 signoff:
 	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report
 
-signoff-run: $(FLOW_WORK)/final.done
+signoff-run: $(FLOW_WORK)/eco.done
 	$(SIGNOFF) -j 8
 
 .PHONY: function bench early routed test signoff signoff-run

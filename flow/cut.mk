@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 CUT_DIR      = $(BUILD)/cuts
-CUT_DEF     ?= $(FLOW_RESULTS)/6_final.def
+CUT_DEF     ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
 CUT_GUIDE   ?=
 CUT_NAME    ?= $(basename $(notdir $(CUT_DEF)))$(if $(CUT_GUIDE),_guide)
 CUT_REGIONS ?= --region lanes=u_lane0,u_lane1 --region expand=u_expand

@@ -1,233 +1,240 @@
 # ---------------------------------------------------------------------------
-# eco.tcl : slew and capacitance repair on the routed database
+# eco.tcl : repair of sign-off misses on the routed database
 # ---------------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/util.tcl
 
-set block [ord::get_db_block]
-set final_db [file join $::env(RESULTS_DIR) 6_final.odb]
-set rc_rules $::env(ECO_RC_RULES)
-define_process_corner -ext_model_index 0 X
+set script_dir [file dirname [info script]]
+set results    $::env(RESULTS_DIR)
+set eco_input  [file join $results 6_final.odb]
+source [file join $script_dir eco_targets.tcl]
 
 # ---------------------------------------------------------------------------
-# Parasitics
+# Targets at sign-off
 # ---------------------------------------------------------------------------
-# The platform RC underestimates long wires against the kit's extraction,
-# so repair starts from the sign-off parasitics of each corner. A SPEF older
-# than the database belongs to another layout and is not read.
-set spef_read 0
-foreach {corner kit_corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  set spef [file join $::env(ECO_PARASITICS) $kit_corner.spef]
-  if {[file exists $spef] && [file mtime $spef] > [file mtime $final_db]} {
-    puts "ECO parasitics: $spef for the $corner corner"
-    read_spef -corner $corner $spef
-    incr spef_read
+set targets [find_targets]
+report_targets before $targets
+set first_targets $targets
+set first_slacks  [worst_slacks]
+
+# A clean layout passes on unchanged, so that sign-off reads the same files.
+if {[target_count $targets] == 0} {
+  puts "ECO: no target"
+  foreach extension {odb def v sdc} {
+    file copy -force [file join $results 6_final.$extension] [file join $results 7_eco.$extension]
   }
+  exit
 }
-
-proc extract_slow_corner {spef_name} {
-  set spef [file join $::env(OBJECTS_DIR) $spef_name]
-  extract_parasitics -ext_model_file $::rc_rules
-  write_spef $spef
-  read_spef -corner slow $spef
-}
-
-# Without them the slow corner is extracted here with the kit's worst-case
-# rules, and the fast corner keeps the platform estimate.
-if {$spef_read < 2} {
-  puts "ECO parasitics: extracted with $rc_rules"
-  extract_slow_corner 7_eco_start.spef
-}
-
-puts "Slew and capacitance before the ECO, slow corner"
-report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
 
 # ---------------------------------------------------------------------------
-# Edit rounds
+# Repair rounds
 # ---------------------------------------------------------------------------
-remove_fillers
-source [file join [file dirname [info script]] global_route_prepare.tcl]
+# Each round repairs what the last parasitics show, routes the changed nets,
+# fills, and extracts the layout again as sign-off does. Rounds end when
+# no target is left, or after the third.
+source [file join $script_dir global_route_prepare.tcl]
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 7_eco_drc.rpt] -verbose 1]
+set drc_report [file join $::env(REPORTS_DIR) 7_eco_drc.rpt]
+set route_args [list -output_drc $drc_report -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-set eco_insts [dict create]
 
-proc record_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
+set rerouted  [dict create]
+set new_cells [dict create]
+set round 0
+while {[target_count $targets] > 0 && $round < 3} {
+  incr round
+  remove_fillers
+  global_route -start_incremental
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
   }
-  return $masters
-}
 
-# Places and routes the cells that an edit added or resized, then extracts
-# the slow corner again. Cells that the edit left as they were are locked
-# around legalization, so that only the new and resized ones move. Returns
-# the number of changed cells.
-proc route_edits {masters_before round} {
-  set changed_insts {}
-  set locked_insts {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [$inst getMaster]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked_insts $inst
-      }
-    } else {
-      lappend changed_insts $inst
-      dict set ::eco_insts $name [[$inst getMaster] getName]
+  # A failing detour is routed again, once. Repair leaves it alone in that
+  # round, because its buffers would be placed for the detoured wire.
+  set detour_nets {}
+  foreach entry [dict get $targets detour] {
+    lassign $entry net length hpwl failing
+    if {$failing && ![dict exists $rerouted $net]} {
+      lappend detour_nets $net
+      dict set rerouted $net $round
     }
   }
-  puts "ECO round $round: [llength $changed_insts] cells new or resized"
+  set detour_names [lmap net $detour_nets { get_full_name [get_nets $net] }]
 
-  if {[llength $changed_insts] > 0} {
-    detailed_placement
+  # Slew, capacitance and fanout. Nets that meet their limits are held,
+  # so that the margin is spent on the targets alone and a signed-off net
+  # close to its limit stays as it is.
+  set design_nets {}
+  foreach class {slew capacitance fanout} {
+    foreach entry [dict get $targets $class] {
+      if {[lindex $entry 1] ni $detour_names} {
+        lappend design_nets [lindex $entry 1]
+      }
+    }
   }
-  foreach inst $locked_insts {
+  set design_nets [lsort -unique $design_nets]
+  set kept_nets   [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
+
+  # Repair legalizes as it goes, and would move the antenna diodes that
+  # the routing stage left abutting tie cells, so the tie padding is
+  # cleared until the new cells are legalized.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  if {[llength $design_nets] > 0} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $design_nets]
+    repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_touch [get_nets *]
+  }
+
+  # Setup and hold
+  if {[llength $detour_names] > 0} {
+    set_dont_touch [get_nets $detour_names]
+  }
+  if {[llength [dict get $targets setup]] > 0} {
+    repair_timing -setup -setup_margin 0.1 {*}$::env(ECO_SETUP_REPAIR)
+  }
+  if {[llength [dict get $targets hold]] > 0} {
+    repair_timing -hold -hold_margin 0.05 {*}$::env(ECO_HOLD_REPAIR)
+  }
+  unset_dont_touch [get_nets *]
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
+  }
+
+  # New and resized cells
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+      dict set new_cells $name [[$inst getMaster] getName]
+    }
+  }
+  set removed [llength [lmap name [dict keys $before] { if {[$block findInst $name] ne "NULL"} continue; set name }]]
+  if {$removed > 0} {
+    error "ECO: repair removed $removed cells, where it may only size and buffer."
+  }
+  puts "ECO round $round: [llength $changed] cells new or resized, [llength $detour_nets] detours to route again"
+
+  # Only new and resized cells are legalized.
+  source [file join $script_dir cell_padding.tcl]
+  detailed_placement
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $locked {
+    if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 1]} {
+      error "ECO: [$inst getName] moved although repair left it as it was."
+    }
   }
 
   # Changed nets
-  set changed_nets [dict create]
-  foreach inst $changed_insts {
+  set touched [dict create]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] $net
+        dict set touched [$net getName] $net
       }
     }
   }
-  puts "ECO round $round: [dict size $changed_nets] nets rerouted"
-  dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach name $detour_nets {
+    dict set touched $name [$block findNet $name]
+  }
+  puts "ECO round $round: [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-
-  if {[llength $changed_insts] > 0} {
-    detailed_route {*}$::route_args
-    extract_slow_corner 7_eco_round$round.spef
-    puts "Slew and capacitance after round $round, slow corner"
-    report_check_types -max_slew -max_capacitance -max_count 12 -scenes slow
-  }
-  return [llength $changed_insts]
-}
-
-# ---------------------------------------------------------------------------
-# Buffers on the channel detours
-# ---------------------------------------------------------------------------
-# The channel between u_lb4 and u_lb5 is full at its south mouth, so nets
-# from the channel to the row below are routed round u_lb4 through the die
-# margin, 2.7 to 3.5 mm long, and miss the slew limit whatever drives them.
-# Repair sees straight wires and can't mend them. Each gets a buffer at the
-# west end of the row between u_lb6 and u_lb4, where its detour passes, so
-# that each half is about 1.3 mm or less.
-set dbu [$block getDbUnitsPerMicron]
-set row_below [[$block findInst u_pyramid.u_lb6.u_macro] getBBox]
-set row_above [[$block findInst u_pyramid.u_lb4.u_macro] getBBox]
-set west_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 5.0}]
-set west_y [expr {([$row_below yMax] + [$row_above yMin]) / 2.0 / $dbu}]
-
-set detour_loads {
-  {u_pyramid._15376_/A1 u_pyramid._14498_/B1 u_pyramid._15208_/B1 u_pyramid._15503_/A1}
-  {u_pyramid._24680_/A}
-  {load_slew8733/A antload149/A}
-}
-
-# The pins belong to this database. After a rebuild the detours must be
-# found again, so a missing pin stops the stage.
-foreach loads $detour_loads {
-  foreach pin $loads {
-    if {[get_pins -quiet $pin] eq ""} {
-      error "ECO detour pin $pin is not in 6_final.odb."
-    }
-  }
-}
-
-set masters_before [record_masters]
-global_route -start_incremental
-foreach loads $detour_loads {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [get_pins $loads] \
-    -location [list $west_x $west_y] -buffer_name eco_detour -net_name eco_detour
-}
-route_edits $masters_before 0
-
-# Repair would size these buffers for the straight wire that it assumes, and
-# chain more buffers across the macro, so they and their nets are held.
-set detour_buffers [get_cells eco_detour*]
-set_dont_touch $detour_buffers
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $detour_buffers]]
-
-# ---------------------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------------------
-# Rounds of repair on the extracted wires end when repair leaves the design
-# as it is. Margins of 20% aim every pin at 1.2 ns or less under the limit.
-set round 0
-while {$round < 3} {
-  incr round
-  set masters_before [record_masters]
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  if {[route_edits $masters_before $round] == 0} {
-    break
-  }
-}
-puts "ECO cells: [dict size $eco_insts] new or resized"
-
-# ---------------------------------------------------------------------------
-# Antennas
-# ---------------------------------------------------------------------------
-# Rerouted long nets can break the ratio again. Each round of diodes needs
-# another detailed route.
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < 3} {
-  repair_antennas -ratio_margin 30
   detailed_route {*}$route_args
-  incr antenna_round
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) 7_eco_antennas.log]
 
-if {![design_is_routed]} {
-  error "ECO left unrouted nets."
-}
+  # Rerouted long nets can break the antenna ratio again, and each round
+  # of diodes needs another detailed route.
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < 3} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+    incr antenna_round
+  }
 
-# ---------------------------------------------------------------------------
-# Fill and supplies
-# ---------------------------------------------------------------------------
-# The padding beside tie cells is cleared before the check, because four
-# antenna diodes from the routing stage already abut them.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+  set report [open $drc_report]
+  set violations [regexp -all {violation type} [read $report]]
+  close $report
+  if {$violations > 0 || ![design_is_routed]} {
+    error "ECO: routing of round $round left $violations violations or open nets."
+  }
+
+  # Fill and supplies. The tie cells lose their padding for the check,
+  # because antenna diodes from the routing stage already abut some of them.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # Parasitics of this round
+  set round_def  [file join $::env(OBJECTS_DIR) 7_eco_round$round.def]
+  set round_spef [file join $::env(OBJECTS_DIR) 7_eco_round$round]
+  write_def $round_def
+  file mkdir $round_spef
+  set ::env(ECO_DEF)      $round_def
+  set ::env(ECO_SPEF_DIR) $round_spef
+  exec {*}$::env(ECO_EXTRACT) > [file join $::env(LOG_DIR) 7_eco_parasitics_round$round.log] 2>@1
+  read_parasitics $round_spef
+
+  set targets [find_targets]
+  report_targets round$round $targets
+}
 
 # ---------------------------------------------------------------------------
 # Outputs
 # ---------------------------------------------------------------------------
-write_db [file join $::env(RESULTS_DIR) 7_eco.odb]
+write_db [file join $results 7_eco.odb]
 
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 
-write_def [file join $::env(RESULTS_DIR) 7_eco.def]
-write_verilog [file join $::env(RESULTS_DIR) 7_eco.v] -remove_cells [find_physical_only_masters]
+write_def [file join $results 7_eco.def]
+write_verilog [file join $results 7_eco.v] -remove_cells [find_physical_only_masters]
+file copy -force [file join $results 6_final.sdc] [file join $results 7_eco.sdc]
 
 # ---------------------------------------------------------------------------
-# Figures on extracted wires
+# Figures
 # ---------------------------------------------------------------------------
-# The written layout is extracted again with the kit's worst-case rules for
-# the slow corner. Hold at the fast corner is left to sign-off.
-extract_slow_corner 7_eco_final.spef
-puts "Slew and capacitance after the ECO, slow corner"
-report_check_types -max_slew -max_capacitance -max_fanout -max_count 12 -scenes slow
+puts "STAGE FIGURES 7_eco"
+puts [format "%-26s %8s %8s" "ECO summary" before after]
+foreach class {slew capacitance fanout setup hold} unit {pins pins pins endpoints endpoints} {
+  puts [format "%-26s %8d %8d" "$class $unit" [llength [dict get $first_targets $class]] [llength [dict get $targets $class]]]
+}
+foreach label {"detoured nets" "failing detours"} index {0 1} {
+  set figures {}
+  foreach found [list $first_targets $targets] {
+    set entries [dict get $found detour]
+    lappend figures [expr {$index ? [llength [lsearch -all -index 3 $entries 1]] : [llength $entries]}]
+  }
+  puts [format "%-26s %8d %8d" $label {*}$figures]
+}
+lassign $first_slacks setup_before hold_before
+lassign [worst_slacks] setup_after hold_after
+puts [format "%-26s %8.3f %8.3f" "setup slack $setup_corner" $setup_before $setup_after]
+puts [format "%-26s %8.3f %8.3f" "hold slack $hold_corner" $hold_before $hold_after]
+puts "ECO cells: [dict size $new_cells] new or resized in $round rounds"
+dict for {name master} $new_cells {
+  puts "ECO cell $name $master"
+}
+puts "STAGE FIGURES END"
 
-set stage_name 7_eco
-source [file join [file dirname [info script]] stage_report.tcl]
+if {[target_count $targets] > 0} {
+  error "ECO: [target_count $targets] targets are left after $round rounds."
+}

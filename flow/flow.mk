@@ -27,7 +27,7 @@ SRAM_LEFS    = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts global-route route final eco place-image route-image check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route final place-image route-image check-floorplan FORCE
 
 # ---------------------------------------------------------------------------
 # Hook scripts by stage
@@ -35,7 +35,6 @@ include tools/flow.mk
 CTS_SCRIPTS          = flow/cts_prepare.tcl flow/cts_repair.tcl flow/cell_padding.tcl flow/stage_report.tcl
 GLOBAL_ROUTE_SCRIPTS = flow/global_route_prepare.tcl flow/global_route_finish.tcl flow/cell_padding.tcl flow/stage_report.tcl
 FINAL_SCRIPTS        = flow/final_figures.tcl flow/stage_report.tcl flow/gds_pins.py
-ECO_SCRIPTS          = flow/eco.tcl flow/global_route_prepare.tcl flow/cell_padding.tcl flow/stage_report.tcl flow/gds_pins.py
 
 # ---------------------------------------------------------------------------
 # Input stamps
@@ -52,7 +51,7 @@ $(FLOW_WORK)/synth.inputs: FORCE | $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(SRAM_LIBS))
 
 $(FLOW_WORK)/floorplan.inputs: $(FLOW_WORK)/synth.done FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_LEFS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/floorplan.tcl flow/gap_blockages.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_LEFS))
 
 $(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.done FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/cell_padding.tcl)
@@ -68,9 +67,6 @@ $(FLOW_WORK)/route.inputs: $(FLOW_WORK)/grt.done FORCE
 
 $(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.done FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/5_route.odb tools/flow.mk flow/config.mk $(FINAL_SCRIPTS))
-
-$(FLOW_WORK)/eco.inputs: $(FLOW_WORK)/final.done FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/6_final.odb tools/flow.mk flow/config.mk $(ECO_SCRIPTS) $(ECO_SPEFS))
 
 # ---------------------------------------------------------------------------
 # SRAM views
@@ -147,31 +143,16 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.inputs
 	touch $@
 
 # The final stage writes the DEF, netlist and GDS that sign-off reads.
-final: $(FLOW_WORK)/final.done
+# The ECO stage of flow/eco.mk follows it, and its 7_eco is the layout that
+# sign-off and the later steps read.
+FINAL_STAGE = 7_eco
+
+final: $(FLOW_WORK)/eco.done
 
 $(FLOW_WORK)/final.done: $(FLOW_WORK)/final.inputs
 	$(call run_stage,do-finish,6_report,6_final)
 	$(ORFS) do-gds
 	$(call copy_pin_shapes,$(FLOW_RESULTS)/6_1_merged.gds,$(FLOW_RESULTS)/6_final.gds)
-	touch $@
-
-# The ECO stage repairs the last slew and capacitance misses on the routed
-# database. It starts from the sign-off parasitics of 6_final where a run
-# left them (ECO_PARASITICS), and else extracts the slow corner itself with
-# the kit's worst-case rules.
-ECO_PARASITICS ?= build/signoff/seabreeze_tmo/parasitics
-ECO_SPEFS       = $(wildcard $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef)
-ECO_RC_RULES    = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-
-eco: $(FLOW_WORK)/eco.done
-
-$(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.inputs
-	ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_RC_RULES=$(ECO_RC_RULES) \
-	  $(call run_stage,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco,7_eco,7_eco)
-	@violations=$$(grep -c "violation type" $(FLOW_WORK)/reports/7_eco_drc.rpt); \
-	  if [ $$violations -gt 0 ]; then echo "ECO routing left $$violations violations."; exit 1; fi
-	$(call merge_gds,$(FLOW_RESULTS)/7_eco.def,$(FLOW_RESULTS)/7_eco_merged.gds)
-	$(call copy_pin_shapes,$(FLOW_RESULTS)/7_eco_merged.gds,$(FLOW_RESULTS)/7_eco.gds)
 	touch $@
 
 # ---------------------------------------------------------------------------
@@ -215,9 +196,9 @@ ROUTE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_route.png
 
 route-image: $(ROUTE_IMAGE)
 
-$(ROUTE_IMAGE): $(FLOW_WORK)/final.done
+$(ROUTE_IMAGE): $(FLOW_WORK)/eco.done
 	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') \
-	  'read_def $(FLOW_RESULTS)/6_final.def' \
+	  'read_def $(FLOW_RESULTS)/$(FINAL_STAGE).def' \
 	  'save_image -width 640 $(foreach hidden,Nets/Power Nets/Ground,-display_option {$(hidden) false}) $@' \
 	  > $(FLOW_WORK)/route_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/route_image.tcl > $(FLOW_WORK)/route_image.log 2>&1

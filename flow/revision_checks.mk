@@ -10,7 +10,7 @@ REVISION_TCL = openroad -no_init -no_splash -threads 4 -exit
 # ---------------------------------------------------------------------------
 # Pin comparison between revisions
 # ---------------------------------------------------------------------------
-REVA_DEF    ?= $(FLOW_RESULTS)/6_final.def
+REVA_DEF    ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
 REVB_DEF    ?=
 COMPARE_DIR  = $(REVISION_DIR)/pins
 
@@ -92,7 +92,7 @@ compare-pins-bad: $(REVB_STANDIN)
 # is also accepted.
 SLEW_CORNER     ?= ss_100C_1v60
 SLEW_PARASITICS ?= $(BUILD)/signoff/seabreeze_tmo/parasitics
-SLEW_NETLIST    ?= $(FLOW_RESULTS)/6_final.def
+SLEW_NETLIST    ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
 SLEW_SPEF       ?= $(SLEW_PARASITICS)/$(SLEW_CORNER).spef
 SLEW_SDC        ?= $(FUNC_SDC)
 SLEW_LIBS       ?= $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(SLEW_CORNER).lib $(SRAM_LIBS)

@@ -6,7 +6,7 @@
 
 VIEWS_REVISION ?= reva
 VIEWS_WORK     ?= $(FLOW_WORK)
-VIEWS_STAGE    ?= 6_final
+VIEWS_STAGE    ?= $(FINAL_STAGE)
 VIEWS_SPEF_DIR ?= $(BUILD)/signoff/seabreeze_tmo/parasitics
 VIEWS_JOBS     ?= 4
 
