@@ -44,12 +44,9 @@ proc microns {value} {
   return [expr {$value / double($dbu)}]
 }
 
+source [file join [file dirname [info script]] core_extent.tcl]
 set die  [$block getDieArea]
-set core [$block getCoreArea]
-set core_x0 [microns [$core xMin]]
-set core_y0 [microns [$core yMin]]
-set core_x1 [microns [$core xMax]]
-set core_y1 [microns [$core yMax]]
+lassign [lmap value [core_extent $block] { microns $value }] core_x0 core_y0 core_x1 core_y1
 
 # ---------------------------------------------------------------------------
 # Cells and macros

@@ -17,7 +17,8 @@ proc box_microns {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
 }
 
-lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+source [file join [file dirname [info script]] core_extent.tcl]
+lassign [lmap value [core_extent $block] { expr {$value / double($dbu)} }] core_x0 core_y0 core_x1 core_y1
 
 # ---------------------------------------------------------------------------
 # Macros and hard blockages

@@ -245,55 +245,17 @@ if {[dict size $srams] != 11} {
 }
 
 # ---------------------------------------------------------------------------
-# Channel mouths
-# ---------------------------------------------------------------------------
-# Soft blockages keep the global placer out of the end of each gap between
-# two macros of a row that opens on a channel, where the pins of both meet
-# and the router needs the room.
-set mouth_depth 50.0
-dict for {left_name left} $sram_places {
-  lassign $left left_x left_y left_orientation
-  set left_master [[dict get $srams $left_name] getMaster]
-  set left_x1 [expr {$left_x + [$left_master getWidth] / double($dbu)}]
-  dict for {right_name right} $sram_places {
-    lassign $right right_x right_y right_orientation
-    set gap_width [expr {$right_x - $left_x1}]
-    if {$gap_width <= 0 || $gap_width > 300.0 || abs($right_y - $left_y) > 20.0} {
-      continue
-    }
-    set left_pins  [expr {$left_orientation in {R0 MY} ? "S" : "N"}]
-    set right_pins [expr {$right_orientation in {R0 MY} ? "S" : "N"}]
-    if {$left_pins ne $right_pins} {
-      continue
-    }
-    set y_low  [expr {max($left_y, $right_y)}]
-    set y_high [expr {min($left_y + [$left_master getHeight] / double($dbu), $right_y + [[[dict get $srams $right_name] getMaster] getHeight] / double($dbu))}]
-    if {$left_pins eq "S"} {
-      create_blockage -region [list $left_x1 $y_low $right_x [expr {$y_low + $mouth_depth}]] -soft
-      set pocket [list $left_x1 [expr {$y_low + $mouth_depth}] $right_x $y_high]
-    } else {
-      create_blockage -region [list $left_x1 [expr {$y_high - $mouth_depth}] $right_x $y_high] -soft
-      set pocket [list $left_x1 $y_low $right_x [expr {$y_high - $mouth_depth}]]
-    }
-
-    # The rest of a narrow gap is a pocket that opens only at its mouth.
-    # Global placement is kept out of it, so that its tracks are left to the
-    # pins and the wires that pass, and only repair and legalization put
-    # cells there.
-    if {$gap_width < 100.0} {
-      create_blockage -region $pocket -soft
-    }
-  }
-}
-
-# ---------------------------------------------------------------------------
-# SRAM port 1 ties
+# Rows in the gaps
 # ---------------------------------------------------------------------------
 # The rows are cut at the macro halos first. A row that holds a placed cell
 # is not cut later, and a tie standing on a whole row would leave that row
 # running under the macros beside it.
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+source [file join [file dirname [info script]] gap_blockages.tcl]
 
+# ---------------------------------------------------------------------------
+# SRAM port 1 ties
+# ---------------------------------------------------------------------------
 # Port 1 is unused. Each SRAM gets its own tie cell in the row piece nearest
 # its port 1 inputs, rather than one tie net across the die.
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]

@@ -9,10 +9,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Scan port buffers
 # ---------------------------------------------------------------------------
 # The chains reach their ports only after the flow has buffered the ports,
-# so a scan port that meets a flop directly gets a buffer here. dont_touch
-# keeps setup repair from removing it again.
+# so a scan port that meets a flop directly gets a buffer here, at the port,
+# so that the long wire to the chain lies behind it, where repair can buffer
+# it. dont_touch keeps setup repair from removing the port buffer again.
+set port_block [ord::get_db_block]
+set port_dbu   [$port_block getDbUnitsPerMicron]
+set port_core  [$port_block getCoreArea]
 set port_buffers {}
-foreach port_term [[ord::get_db_block] getBTerms] {
+foreach port_term [$port_block getBTerms] {
   set port_name [$port_term getName]
   if {![regexp {^scan_(in|out)\[\d+\]$} $port_name]} {
     continue
@@ -31,8 +35,13 @@ foreach port_term [[ord::get_db_block] getBTerms] {
   if {[llength $neighbours] == 1 && [regexp {__(clk)?buf_} [$master getName]]} {
     continue
   }
+  set pin_box [lindex [$port_term getBPins] 0]
+  set pin_box [$pin_box getBBox]
+  set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$port_core xMin]), [$port_core xMax]) / double($port_dbu)}]
+  set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$port_core yMin]), [$port_core yMax]) / double($port_dbu)}]
   lappend port_buffers [insert_buffer -net [get_nets -of_objects [get_ports $port_name]] \
-    -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name scan_port_buf -net_name scan_port_net]
+    -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name scan_port_buf -net_name scan_port_net \
+    -location [list $pin_x $pin_y]]
 }
 if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers

@@ -18,7 +18,8 @@ proc box_microns {box} {
 }
 
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
-lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+source [file join [file dirname [info script]] core_extent.tcl]
+lassign [lmap value [core_extent $block] { expr {$value / double($dbu)} }] core_x0 core_y0 core_x1 core_y1
 
 # The north row is every macro whose top edge lies on the core's top edge.
 set north_row {}

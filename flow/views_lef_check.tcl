@@ -102,7 +102,8 @@ set obstructions [lmap box [$master getObstructions] { shape $box }]
 set supply_layers [lsort -unique [lmap entry $supply_shapes { lindex $entry 0 }]]
 set lowest_supply [tcl::mathfunc::min {*}[lmap layer $supply_layers { [[ord::get_db_tech] findLayer $layer] getRoutingLevel }]]
 
-set core [$block getCoreArea]
+source [file join [file dirname [info script]] core_extent.tcl]
+set core [odb::Rect {*}[core_extent $block]]
 set closed {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_supply} {
