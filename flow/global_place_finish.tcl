@@ -9,44 +9,92 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Scan port buffers
 # ---------------------------------------------------------------------------
 # The chains reach their ports only after the flow has buffered the ports,
-# so a scan port that meets a flop directly gets a buffer here, at the port,
-# so that the long wire to the chain lies behind it, where repair can buffer
-# it. dont_touch keeps setup repair from removing the port buffer again.
-set port_block [ord::get_db_block]
-set port_dbu   [$port_block getDbUnitsPerMicron]
-set port_core  [$port_block getCoreArea]
+# so each scan port gets a buffer of its own here, at the port, so that the
+# long wire to the chain lies behind it, where repair can buffer it. A scan
+# output often shares its flop with a functional output, so its buffer
+# drives the port alone and the functional loads stay on the flop's net.
+# dont_touch keeps setup repair from removing the port buffer again.
+set port_block  [ord::get_db_block]
+set port_dbu    [$port_block getDbUnitsPerMicron]
+set port_core   [$port_block getCoreArea]
+set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set port_buffers {}
+set port_moved 0
 foreach port_term [$port_block getBTerms] {
   set port_name [$port_term getName]
-  if {![regexp {^scan_(in|out)\[\d+\]$} $port_name]} {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $port_name -> direction chain]} {
     continue
   }
   set port_net [$port_term getNet]
-  set neighbours {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm getIoType] eq [$port_term getIoType]} {
-      lappend neighbours $iterm
+  set pin_box [[lindex [$port_term getBPins] 0] getBBox]
+  set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$port_core xMin]), [$port_core xMax])}]
+  set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$port_core yMin]), [$port_core yMax])}]
+
+  if {$direction eq "out"} {
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
     }
+    set driver_inst [$driver getInst]
+
+    # Rev B places rev A's netlist again: its port buffer stands, and once
+    # the flow has taken out the other buffers the flop's loads can share
+    # the port's net, so they go back in front of the buffer.
+    if {[string match scan_port_buf* [$driver_inst getName]]} {
+      set flop_net [[$driver_inst findITerm A] getNet]
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm getInst] ne $driver_inst} {
+          $iterm disconnect
+          $iterm connect $flop_net
+        }
+      }
+      foreach bterm [$port_net getBTerms] {
+        if {$bterm ne $port_term} {
+          $bterm disconnect
+          $bterm connect $flop_net
+        }
+      }
+      $driver_inst setLocation $pin_x $pin_y
+      $driver_inst setPlacementStatus PLACED
+      incr port_moved
+      continue
+    }
+
+    set buffer [odb::dbInst_create $port_block $port_master "scan_port_buf_out_$chain"]
+    set buffer_net [odb::dbNet_create $port_block "scan_port_out_$chain"]
+    $port_term disconnect
+    $port_term connect $buffer_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $buffer_net
+  } else {
+    set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set load_inst [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match scan_port_buf* [$load_inst getName]]} {
+      $load_inst setLocation $pin_x $pin_y
+      $load_inst setPlacementStatus PLACED
+      incr port_moved
+      continue
+    }
+
+    set buffer [odb::dbInst_create $port_block $port_master "scan_port_buf_in_$chain"]
+    set buffer_net [odb::dbNet_create $port_block "scan_port_in_$chain"]
+    $port_term disconnect
+    $port_term connect $buffer_net
+    [$buffer findITerm A] connect $buffer_net
+    [$buffer findITerm X] connect $port_net
   }
-  if {[llength $neighbours] == 0} {
-    continue
-  }
-  set master [[[lindex $neighbours 0] getInst] getMaster]
-  if {[llength $neighbours] == 1 && [regexp {__(clk)?buf_} [$master getName]]} {
-    continue
-  }
-  set pin_box [lindex [$port_term getBPins] 0]
-  set pin_box [$pin_box getBBox]
-  set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$port_core xMin]), [$port_core xMax]) / double($port_dbu)}]
-  set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$port_core yMin]), [$port_core yMax]) / double($port_dbu)}]
-  lappend port_buffers [insert_buffer -net [get_nets -of_objects [get_ports $port_name]] \
-    -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name scan_port_buf -net_name scan_port_net \
-    -location [list $pin_x $pin_y]]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$buffer getName]
 }
+global_connect
 if {[llength $port_buffers] > 0} {
-  set_dont_touch $port_buffers
+  set_dont_touch [get_cells $port_buffers]
 }
-utl::info FLW 801 "Scan port buffers: [llength $port_buffers] added."
+utl::info FLW 801 "Scan port buffers: [llength $port_buffers] added, $port_moved moved back to their ports."
 
 # ---------------------------------------------------------------------------
 # Tie cells
