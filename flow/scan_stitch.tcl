@@ -170,6 +170,15 @@ proc buffer_loads {net group_size buffer_cell} {
 # ---------------------------------------------------------------------------
 set block [ord::get_db_block]
 
+# Rev B starts from rev A's database, whose chains stand and are kept.
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+    utl::info FLW 705 "The scan chains are stitched already and are kept."
+    return
+  }
+}
+
 set core_flops   {}
 set stream_flops {}
 foreach inst [$block getInsts] {
