@@ -48,18 +48,27 @@ routed: $(FLOW_WORK)/eco.done
 # ---------------------------------------------------------------------------
 # Landing test: what CI runs
 # ---------------------------------------------------------------------------
+# The SRAM slew is read on the parasitics that the routed check extracted.
+routed-sram-slew: routed
+	$(MAKE) --no-print-directory sram-slew sram-slew-bad SLEW_PARASITICS=$(BUILD)/signoff/routed/parasitics
+
 test:
 	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad \
 	  place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early \
-	  final routed scan-sim scan-sim-broken equiv-synth equiv-layout equiv-bad
+	  final routed routed-sram-slew cut-analysis cut-analysis-bad \
+	  compare-pins-selftest compare-pins-bad revb-final revb-compare-pins \
+	  scan-sim scan-sim-broken equiv-synth equiv-layout equiv-bad
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
+# Both revisions, each by the sign-off command and the own checks
 signoff:
-	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report
+	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report \
+	  cut-analysis sram-slew revb-final revb-signoff-run revb-check-floorplan revb-check-regions \
+	  revb-compare-pins revb-sram-slew revb-cut-analysis
 
 signoff-run: $(FLOW_WORK)/eco.done
 	$(SIGNOFF) -j 8
 
-.PHONY: function bench early routed test signoff signoff-run
+.PHONY: function bench early routed routed-sram-slew test signoff signoff-run

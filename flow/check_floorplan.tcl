@@ -81,7 +81,11 @@ check [expr {$core_x0 - [microns [$die xMin]] >= 15.0 && $core_y0 - [microns [$d
              [microns [$die xMax]] - $core_x1 >= 15.0 && [microns [$die yMax]] - $core_y1 >= 15.0}] \
   "a margin of 15 um or more between die and core"
 if {$stage eq "floorplan"} {
-  check [expr {abs($utilization - 54.0) <= 0.5}] [format "starting utilization %.2f%% within 0.5 of 54%%" $utilization] utilization
+  # Rev A starts at 54%, rev B at 58% or more after its strip
+  set low  $::env(CHECK_UTILIZATION_MIN)
+  set high $::env(CHECK_UTILIZATION_MAX)
+  check [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "starting utilization %.2f%% between %.1f%% and %.1f%%" $utilization $low $high] utilization
 }
 
 # ---------------------------------------------------------------------------

@@ -26,19 +26,17 @@ cut-analysis: $(CUT_DEF) $(CUT_GUIDE)
 	$(call cut_check,$(CUT_DEF),$(CUT_GUIDE),$(CUT_DIR)/$(CUT_NAME)) || (cat $(CUT_DIR)/$(CUT_NAME).txt; false)
 	cat $(CUT_DIR)/$(CUT_NAME).txt
 
-# The broken copy moves lb5 83.4 um west, which closes its gap to lb4 from
-# 87.4 um to 4 um. The routed wires stay where they were, so the nets that
-# pass the west end of the old gap now cross a gap of a few tracks.
+# The broken copy has routing tracks three times sparser on every layer, a
+# track grid that cannot carry the traffic that was routed on it. The gaps
+# beside u_st2, at three quarters of their tracks, then go over.
 cut-analysis-bad: $(CUT_DEF)
 	test -n "$(CUT_ADJUST)"
 	mkdir -p $(CUT_DIR)
-	awk '$$1 == "-" && $$2 ~ /\.u_lb5\.u_macro$$/ && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { \
-	       split(substr($$0, RSTART + 2, RLENGTH - 4), place, " "); \
-	       sub(/\( -?[0-9]+ -?[0-9]+ \)/, sprintf("( %d %d )", place[1] - 83400, place[2])); moved = 1 } \
+	awk '$$1 == "TRACKS" && $$4 == "DO" && $$6 == "STEP" { $$5 = int($$5 / 3); $$7 = 3 * $$7; thinned++ } \
 	     { print } \
-	     END { exit !moved }' \
-	  $(CUT_DEF) > $(CUT_DIR)/moved.def
-	! $(call cut_check,$(CUT_DIR)/moved.def,,$(CUT_DIR)/moved)
-	cat $(CUT_DIR)/moved.txt
-	grep -q "^gap lb4|lb5 .* OVER$$" $(CUT_DIR)/moved.txt
-	grep -q "^CUTS FAIL: [0-9]* cuts over their tracks$$" $(CUT_DIR)/moved.txt
+	     END { exit !thinned }' \
+	  $(CUT_DEF) > $(CUT_DIR)/thinned.def
+	! $(call cut_check,$(CUT_DIR)/thinned.def,,$(CUT_DIR)/thinned)
+	cat $(CUT_DIR)/thinned.txt
+	grep -q "^gap lb1|st2 .* OVER$$" $(CUT_DIR)/thinned.txt
+	grep -q "^CUTS FAIL: [0-9]* cuts over their tracks$$" $(CUT_DIR)/thinned.txt

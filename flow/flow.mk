@@ -203,11 +203,17 @@ $(ROUTE_IMAGE): $(FLOW_WORK)/eco.done
 	  > $(FLOW_WORK)/route_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/route_image.tcl > $(FLOW_WORK)/route_image.log 2>&1
 
+# The specification's starting utilization: 54% for rev A, within half a
+# point, and 58% or more for rev B
+CHECK_UTILIZATION_MIN ?= 53.5
+CHECK_UTILIZATION_MAX ?= 54.5
+
 check-floorplan: $(FLOW_WORK)/place.done
 	for stage in floorplan place; do \
 	  CHECK_LEFS="$(LAYOUT_LEFS)" \
 	  CHECK_DEF=$(FLOW_RESULTS)/$$( [ $$stage = floorplan ] && echo 2_floorplan || echo 3_place ).def \
 	  CHECK_STAGE=$$stage \
 	  CHECK_SETTINGS=flow/config.mk \
+	  CHECK_UTILIZATION_MIN=$(CHECK_UTILIZATION_MIN) CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX) \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl || exit 1; \
 	done
