@@ -60,12 +60,22 @@ foreach port_term [$port_block getBTerms] {
       continue
     }
 
+    # The port keeps its own net, which writers name after the port. The
+    # flop and its other loads move to a new net in front of the buffer.
+    set flop_net [odb::dbNet_create $port_block "scan_port_out_$chain"]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $flop_net
+    }
+    foreach bterm [$port_net getBTerms] {
+      if {$bterm ne $port_term} {
+        $bterm disconnect
+        $bterm connect $flop_net
+      }
+    }
     set buffer [odb::dbInst_create $port_block $port_master "scan_port_buf_out_$chain"]
-    set buffer_net [odb::dbNet_create $port_block "scan_port_out_$chain"]
-    $port_term disconnect
-    $port_term connect $buffer_net
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $buffer_net
+    [$buffer findITerm A] connect $flop_net
+    [$buffer findITerm X] connect $port_net
   } else {
     set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads] == 0} {
@@ -79,12 +89,16 @@ foreach port_term [$port_block getBTerms] {
       continue
     }
 
+    # As for outputs, the port keeps its net and the loads move behind the
+    # buffer.
+    set load_net [odb::dbNet_create $port_block "scan_port_in_$chain"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
     set buffer [odb::dbInst_create $port_block $port_master "scan_port_buf_in_$chain"]
-    set buffer_net [odb::dbNet_create $port_block "scan_port_in_$chain"]
-    $port_term disconnect
-    $port_term connect $buffer_net
-    [$buffer findITerm A] connect $buffer_net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $load_net
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
