@@ -18,6 +18,8 @@ include flow/revb.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tests/mutants.mk
+include tools/mutants.mk
 
 .DEFAULT_GOAL := test
 
@@ -57,7 +59,7 @@ test:
 	  place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early \
 	  final routed routed-sram-slew cut-analysis cut-analysis-bad \
 	  compare-pins-selftest compare-pins-bad revb-final revb-compare-pins \
-	  scan-sim scan-sim-broken equiv-synth equiv-layout equiv-bad
+	  scan-sim scan-sim-broken equiv-synth equiv-layout equiv-bad mutant-proofs mutant-proofs-bad
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
