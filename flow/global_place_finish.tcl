@@ -81,10 +81,15 @@ foreach port_term [$port_block getBTerms] {
     if {[llength $loads] == 0} {
       continue
     }
-    set load_inst [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && [string match scan_port_buf* [$load_inst getName]]} {
-      $load_inst setLocation $pin_x $pin_y
-      $load_inst setPlacementStatus PLACED
+    set standing {}
+    foreach iterm $loads {
+      if {[string match scan_port_buf* [[$iterm getInst] getName]]} {
+        set standing [$iterm getInst]
+      }
+    }
+    if {$standing ne ""} {
+      $standing setLocation $pin_x $pin_y
+      $standing setPlacementStatus PLACED
       incr port_moved
       continue
     }
