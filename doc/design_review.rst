@@ -177,3 +177,135 @@ cases listed below.
      - testbench run ``core_reset``, which fails if ``s_axis_tready`` changes
        between ``s_axis_aclk`` edges during a core reset alone, and
        ``reset_sweep`` (run 3).
+
+=============================
+3 Review of the new floorplan
+=============================
+
+The floorplan of section 12 of the specification replaced the rows of the
+first plan, so it was reviewed again as an architecture change, by a
+reviewer who worked only from the requirements and the specification. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F3-1
+     - The strip of rev B removes 9.3% of the free area, because the cells
+       are 0.619 mm2 and not the planned size, so rev B is at 59.8% rather
+       than 58%, and the plan did not state it.
+     - high
+     - None to the design: the specification asks for 58% after the strip,
+       and 59.9% meets it. The specification now gives rev B's core, die,
+       gaps and utilization (section 12.1).
+     - rev B's floorplan check, which measures utilization on rev B's
+       floorplan, and rev B's region check.
+   * - F3-2
+     - A gap of 47.4 to 48.3 um (20.24 um in rev B) between two macros cannot be
+       sure of a met4 strap of each supply at the 81.42 um pitch, so the rails
+       of a row piece there can float, and the clock root runs down the west
+       gap.
+     - high
+     - No rows in any gap narrower than 100 um, in both revisions
+       (``flow/gap_blockages.tcl``). The gaps carry pins and wires only.
+     - the sign-off ``grid`` check (every supply pin on a net in one piece)
+       and ``placement`` check on both revisions.
+   * - F3-3
+     - The plan's region table did not add up (the centre is 0.757 mm2, not
+       0.79), and with the gap ends closed the centre would start at 60.1%
+       in rev A and 63.7% in rev B.
+     - medium
+     - The region check measures each region as utilization is measured,
+       with the synthesized cells over the region less the macros, and the
+       table gives the measured figures.
+     - ``make check-regions`` on each revision's placed database.
+   * - F3-4
+     - The level 4 interpolation reads ``u_st0`` and ``u_st1``, 1,114 um
+       apart with ``u_st2`` between them, so the expand's reads and the
+       adaptation's writes cross the passages beside ``u_st2``, which
+       overflowed in a trial.
+     - medium
+     - None to the plan: the passages are 149.5 um wide in rev A and 122.3
+       um in rev B, and the line buffer groups no longer cross them.
+     - the cut analysis of the routed layout, and global routing of rev B
+       (run records 10 and 11).
+   * - F3-5
+     - ``m_axis_tready`` reaches every ``advance`` copy, up to 2,000 um from
+       the east pin, in 5.33 ns, the path that missed by 0.44 ns before RTL
+       freeze.
+     - medium
+     - None to the RTL, which is frozen: the path is timed by sign-off with
+       the port budget of the specification.
+     - the sign-off ``slack`` check at ss in both revisions.
+   * - F3-6
+     - A wider met4 pitch still leaves a blocked met3 track at every strap,
+       so a bus longer than 81.42 um gains nothing along the channels.
+     - medium
+     - None: the wider pitch lowered the overflow of the same placement from
+       8,848 to 6,826 tracks, because most wires in the channels are short.
+     - run record 10 (steps 2b and 2c) and the cut analysis.
+   * - F3-7
+     - The rev B gaps of about 20 um hold the side pins of two macros in the
+       east gaps, and the 20 north pins leave only 1.4 um at each end of the
+       west gap.
+     - low
+     - None: the north pins are at 0.92 um pitch in a span of 17.5 um,
+       centred in rev B's gap, and the side pins need about 10 tracks each.
+     - the floorplan check (no north pin over a macro, 20 um in front of
+       side pins) and the router's violations on both revisions.
+   * - F3-8
+     - The sketch drew ``u_st2`` between 969 and 1401 um, and the gap edge
+       at 730 um.
+     - low
+     - Sketch redrawn from the floorplan script's coordinates.
+     - this specification, section 12.2.
+
+===========================
+4 Review of the landed work
+===========================
+
+A review of the work that had landed by run 8 found the cases listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The SRAM views are characterized at input slews up to 0.04 ns, and the
+       layout was to design the address and mask pins to 0.5 ns, but sign-off
+       held them only to 1.5 ns. On run 8, 304 of the 647 SRAM inputs were
+       over 0.5 ns at ss, the worst 1.029 ns (``u_st2`` ``addr0[1]``).
+     - medium
+     - The run-time copy of each SRAM view sets a limit of 0.5 ns on every
+       input pin, so repair designs them to it. SRAM timing beyond the
+       characterized slew is marked as an estimate in the specification and
+       the run records.
+     - ``make sram-slew`` (``flow/sram_slew.tcl``) on the final layout at ss
+       in ``make signoff``, failing above 0.5 ns, and ``make sram-slew-bad``.
+   * - R2-2
+     - Five mutant survivors of the default draw and four of ``--seed 2``
+       were argued equivalent in run 3, not proved.
+     - medium
+     - Each is proved equivalent by the equivalence checker or the open
+       provers, or killed by a better test (run record 9).
+     - ``make mutant-proofs`` and ``make mutant-proofs-bad``.
+   * - R2-3
+     - The ECO stage named three nets of the run 5 database and stopped on
+       any other layout.
+     - medium
+     - The ECO stage finds its targets by query on the sign-off parasitics
+       and changes nothing on a clean layout (``flow/eco.tcl``).
+     - ``make eco-bad``, which plants slew, capacitance, setup and detour
+       targets and fails unless the stage finds and repairs exactly those,
+       and ``make final``, which runs the stage.

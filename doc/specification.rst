@@ -693,107 +693,131 @@ SRAM read data register                 11 registered read-issued flag
 
 Utilization is the standard-cell area, without taps, fill and decap, over the
 core area less the macro footprints, measured on the scan netlist at the
-floorplan. The specification asks for 54%. The core is sized as follows.
+floorplan. The specification asks for 54%, and for a die of at most
+4,312,000 um2. The core is sized as follows.
 
 The ten 512-word macros are 683.1 x 416.54 um and the 256-word macro is 479.78
-x 397.5 um, 3.036 mm2 in all. Four macro rows are needed, because a row holds
-at most three 512-word macros with two 60 um gaps (2169.3 um). The north row
-holds ``u_lb0`` and ``u_lb1`` only and must clear the rev B edge, and no row
-holds more than three macros, so the core width follows from the widest row
-and the rev B strip of 2.5%::
+x 397.5 um, 3.036 mm2 in all. With 0.619 mm2 of cells after the scan swap,
+54% needs a core of at most 4.183 mm2. A core of about 1.1 to 1 is then
+2145 um wide, which holds three columns of 512-word macros with two gaps of
+47 um. The floorplan script takes the width from the aspect ratio and
+rounds the height down to whole rows, so that utilization stays at 54% or
+above and the die within its goal.
 
-    W >= (3 x 683.1 + 2 x 60) / 0.975 = 2224.9 um
+The width has one lower bound. Rev B takes a strip of 2.5% of the die width
+off the east edge, and must still hold three macro columns. Each gap must
+then keep about 20 um for the side pins of the macros that face it, so::
 
-The height is set by the routing of the two channels, not by utilization.
-The macros block met1 to met4, so each channel carries the port 0 nets of six
-SRAMs and every net between the macro rows. At 54% the first synthesis's
-0.614 mm2 of cells would leave channels of 98 um, which overflowed global
-routing by 45,000 tracks, and 150 and 175 um channels failed as well (run 4
-of the run records). Two channels of 200 um route with no violation, so::
+    W >= (3 x 683.1 + 2 x 20) / 0.975 = 2142.9 um
 
-    H = 4 x 416.54 + 14 + 2 x 200 = 2080.2 um, rounded up to 2080.8 um
+The core is 2144.98 x 1947.52 um and the die adds a margin of 15.18 um on the
+west and east and 16.32 um on the north and south (2175.34 x 1980.16 um,
+4,307,521 um2). The margin holds no rows and gives routing access to the port
+1 tie-off pins and the north pins. Utilization is 54.2% at the floorplan. The
+floorplan script computes these figures from the synthesized netlist on
+every run (``flow/floorplan.tcl``).
 
-The core is 2225.0 x 2080.8 um and the die adds a 15 um margin on every side
-(2255.4 x 2113.4 um). The margin holds no rows and gives routing access to
-the port 1 tie-off pins that face the core edge. Utilization is 38.4% at the
-floorplan and 41.9% after routing, against the specification's 54%, which
-assumed the planned 90,000 cells. The floorplan script computes these figures
-from the synthesized netlist on every run (``flow/floorplan.tcl``).
+Rev B takes 55.2 um off the east edge, 2.5% of the die width rounded up to a
+whole pair of sites so that the new edge stays on the met2 and met4 track
+grids. Its core is 2089.78 x 1947.52 um and its die 2120.14 x 1980.16 um
+(4,198,216 um2, against a goal of 4,204,200 um2, rev A's less 2.5%). Its
+gaps are 20.24 um, and its utilization is 59.9%, above the 58% asked for,
+because the netlist is half the planned size and the strip is therefore a
+larger share of the free area. Rev B's floorplan script derives all of these
+from rev A's database (``flow/revb_floorplan.tcl``).
 
 12.2 Macro placement
 --------------------
 
+The macros stand in three columns. Each side column holds four macros in two
+pairs, and each pair faces a channel with its pin edges. The channels run
+across the whole core, because the centre column is only partly filled. The
+state SRAMs stand at the top and bottom of the centre column, with ``u_st2``
+in the middle, so that the centre is one open region that joins all four
+channel mouths. The macros block met1 to met4, so every net between two
+macros' areas passes through a channel or a gap.
+
+The line buffer groups are split across the columns, not down them. Group A
+faces the upper channel C1 from both sides and group B faces the lower
+channel C2, so each vertical adder tree sits in the centre between the two
+channel mouths of its own four macros, and no group's read data has to pass
+``u_st2``. The first arrangement of this kind kept each group in one column,
+and the read data of its two pairs crossed the narrow passages beside
+``u_st2``, where global routing overflowed (run 10 of the run records).
+
 Every macro keeps port 0 towards a channel, in orientation R0 or MY with its
-pins south, or MX or R180 with its pins north. Neighbours in a row are
-mirrored so that their pin corners face the common gap, and outer edges sit
-flush with the core edge. Group A faces channel C1 and group B faces channel
-C2, so each vertical adder tree sits between the four macros it reads. The
-spare width of the three-macro rows goes to their two gaps, 87.4 um each,
-because every net between the macro rows crosses there, and a 60 um gap
-overflowed (run 7 of the run records). The floorplan is sketched below in
-core coordinates (um, rounded).
+pins south, or MX or R180 with its pins north. The side pins at the pin corner
+face the column gaps. Outer edges sit flush with the core edge. The floorplan
+is sketched below in core coordinates (um, rounded).
 
 ::
 
-              north pins over the gap and east of u_lb1 only
-         0          683   771        1454  1541                2225
-    2081 +-----------+-----+-----------+---------------------------+
-         | u_lb0  MY | gap | u_lb1  R0 |  east region: lanes,      |
-    1664 +-----------+-----+-----------+  expand, adapt            |
-       W | C1  FIFO, decoder, luma, binning, reduce 1     output   | E
-    1464 +-----------+-----+-----------+-----+---------------------+
-         | u_lb2 R180| gap | u_lb3  MX | gap | u_st0  MX           |
-    1048 +-----------+-----+-----------+-----+---------------------+
-    1034 +-----------+-----+-----------+-----+-------+             |
-         | u_lb4  MY | gap | u_lb5  R0 | gap | u_st2 |             |
-     617 +-----------+-----+-----------+-----+-------+-------------+
-         | C2  reduce 2 to 5                                       |
-     417 +-----------+-----+-----------+-----+---------------------+
-         | u_lb6 R180| gap | u_lb7  MX | gap | u_st1  MX           |
-       0 +-----------+-----+-----------+-----+---------------------+
+                  north pins over the west gap
+         0         683 731         1414 1462           2145
+    1948 +----------+--+------------+--+----------------+
+         | u_lb0 MY |  | u_st0 MY   |  | u_lb2 R0       |
+    1531 +----------+  +------------+  +----------------+
+       W | C1 west     centre, upper      C1 east       | E
+    1401 +----------+                  +----------------+
+         | u_lb1    |     833     1312 | u_lb3 MX       |
+         | R180     | 1173 +-------+   |                |
+     985 +----------+      | u_st2 |   +----------------+
+     969 +----------+      | R0    |   +----------------+
+         | u_lb4 MY |  775 +-------+   | u_lb6 R0       |
+     552 +----------+                  +----------------+
+         | C2 west     centre, lower      C2 east       |
+     417 +----------+  +------------+  +----------------+
+         | u_lb5    |  | u_st1 R180 |  | u_lb7 MX       |
+       0 +----------+--+------------+--+----------------+
 
-``u_st0`` faces C1 and ``u_st1`` faces C2 with their pins north, and
-``u_st2`` faces C2 with its pins south. The input pins sit at the west mouth
-of C1 and the output pins at its east mouth, where the lanes end, with the
-output register beside them. Each SRAM's 32 read data registers are placed
-beside its ``dout0`` pins, because the read data path has half a period. If a
-later synthesis gives a core of 2286.5 um or more, the script returns to the
-plan's first arrangement with ``u_st0`` in the north row.
+The input pins sit at the west mouth of C1 and the output pins at its east
+mouth. The lanes, the expand and the adaptation logic fill the centre. Each
+SRAM's 32 read data registers are placed beside its ``dout0`` pins, because
+the read data path has half a period.
+
+The gaps beside ``u_st0`` and ``u_st1`` are 47.38 um (west) and 48.30 um
+(east) wide and open only at one end. They hold no rows. A row piece there
+would stand between two macros, and at the met4 strap pitch of 81.42 um a gap
+cannot be sure of a strap of each supply, so its rails could float. The gaps
+are left to the macro pins and the wires that pass.
+
+The SRAM read data leaves the macro after the falling edge of the clock, so
+the path from ``dout0`` to its register has half a period, 4.72 ns less 0.3
+ns of uncertainty. The macro's typical view gives the read delay, and its
+figures at the slow corner are estimates (section 14).
 
 12.3 Region budget
 ------------------
 
 Each region is budgeted as the area of the cells placed in it over its free
-area. From the first synthesis on, cell areas are the real ones (a scan flop
-is 26 to 36 um2), and no region may start above 60% in rev A or 63% in rev B.
-The first budget, from the planned counts at 10.3 um2 a cell, is given below.
+area, and no region may start above 60% in rev A or 63% in rev B. The regions
+are the west column, the centre column and the east column, each split at
+the core's half height. The side columns' free area is their channels. The
+first budget, from the run 10 trials, is given below.
 
-=========================================== ========= ============================= ====== =======
-Region                                      Free mm2  Logic                          Cells Density
-=========================================== ========= ============================= ====== =======
-C1 west of x = 860, with its row gaps            0.22 FIFO, decoder, luminance,     12,000     56%
-                                                      binning, reduce 1
-C2 west of x = 860, with its row gaps            0.22 reduce 2 to 5                 10,000     47%
-East of x = 860, east region, strips, gaps       1.27 lanes, adaptation, expand,    68,000     55%
-                                                      output
-=========================================== ========= ============================= ====== =======
+=========================== ========= ========================================
+Region                      Free mm2  Logic
+=========================== ========= ========================================
+West and east, upper            0.18  group A read and write logic, FIFO
+                                      write side at the west mouth
+West and east, lower            0.18  group B read and write logic
+Centre, upper and lower         0.79  adder trees, decoder, luminance, lanes,
+                                      expand, adaptation, output
+=========================== ========= ========================================
 
-The C1 figure understates the load, because its 1,200 FIFO flops are much
-larger than an average cell. The FIFO words are therefore written through a
-clock gate for each word rather than through enable flops. If C1 still starts
-above 60%, the decoder moves east of x = 860 or C1 grows. Rev B takes its 0.12
-mm2 from the east region first, then from C2 and the gaps below C1.
+The measured density of each region is in the run records.
 
 12.4 Pins
 ---------
 
 The input stream pins are on the west edge at the mouth of C1, and the output
-stream pins are on the east edge at the mouth of C1. The clock, reset and scan
-pins are on the north edge above the gap of the north row and east of
-``u_lb1`` only, because that row stays in place in both revisions and a pin
-over a macro could not be reached. The south edge has no signal pins. The project's floorplan check
-fails if a north pin lies over a macro in either revision, and a project
-script compares the pins of the two routed databases.
+stream pins are on the east edge at the mouth of C1, both at a pitch of
+1.36 um on met3. The clock, reset and scan pins are on the north edge above
+the gap between ``u_lb0`` and ``u_st0``, on met2 at a pitch of 0.92 um. They
+are centred in rev B's narrower gap, which lies inside rev A's, so they stay
+clear of every macro in both revisions. The south edge has no signal pins.
+The project's floorplan check fails if a north pin lies over a macro, and a
+project script compares the pins of the two routed databases.
 
 ============================
 13 Power grid and clock tree
@@ -805,8 +829,15 @@ script compares the pins of the two routed databases.
 Rails run on met1 along the cell rows. Straps run vertically on met4 over
 the standard-cell areas only, and horizontally on met5 across the whole core,
 macros included. The met5 straps connect through vias to the met4 ring of
-``vccd1`` and ``vssd1`` around each macro. Strap width and pitch are set in
-the power grid script and checked by the static IR analysis.
+``vccd1`` and ``vssd1`` around each macro. The straps are 1.6 um wide, at a
+pitch of 27.2 um on met5 and 81.42 um on met4.
+
+The met4 pitch is three times the first grid's. Each met4 strap is joined to
+every rail below it by a stack of vias whose landing shapes block met2 and
+met3 at each row, so the denser grid took about a quarter of the met3 tracks
+along the channels. With 27.14 um straps the trial at 54% overflowed global
+routing by 15,600 tracks, and with 81.42 um by 7,900 (run 10 of the run
+records). The drop with the first grid was 0.34% against the limit of 3%.
 
 The supply pins are short met5 shapes at the west and east ends of the met5
 straps, where the chip grid connects, and the same shapes are the feed points
@@ -820,12 +851,12 @@ SRAM counted at 8 mW. Signals route on met1 to met4 only.
 13.2 Clock tree
 ---------------
 
-``core_clk`` enters at the north edge above a row gap. The tree builder
+``core_clk`` enters at the north edge above the gap west of ``u_st0``. The tree builder
 balances the flops, the clock gates and the SRAM clock pins on one tree,
 bounded to 0.2 ns of skew and 0.15 ns of slew, so the SRAMs are clocked with
 their registers rather than early on a macro tree. After the tree the
 constraints are read again and timing is repaired against the built tree.
-``s_axis_aclk`` has a small separate tree at the west mouth of C1. The
+``s_axis_aclk`` has a small separate tree at the west end of C1. The
 figures of the built trees are in the run records.
 
 ===============
@@ -881,7 +912,13 @@ frame and that no internal queue overflows.
 The project's own checks are a latency test that counts core cycles from the
 FIFO read to the output port register, a four-state simulation in which no
 output is unknown after reset, and, on the layout, the floorplan, region
-density and pin checks. Each is seen to fail once on a deliberately bad
+density and pin checks, the cut analysis, the slew at every SRAM input and
+the pin comparison between the revisions.
+
+The SRAM views are typical only and characterized at input slews up to 0.04
+ns. Every SRAM input is designed to a slew of 0.5 ns at ss, which the SRAM
+slew check holds, so the SRAM's delays and checks at the slow and fast
+corners, and the power and IR figures that count the SRAMs, are estimates. Each is seen to fail once on a deliberately bad
 input. Mutants run from the first landing whose testbench passes, and
 coverage is collected from RTL freeze on. The last netlist of the flow is to
 be proven equal to the RTL, and the sign-off command checks timing,

@@ -1,0 +1,194 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : chip integration notes for both revisions
+.. ---------------------------------------------------------------------------
+
+####################################
+Seabreeze-TMO Chip Integration Notes
+####################################
+
+Seabreeze-TMO is delivered as a hard block in two revisions on sky130hd. Rev
+A is the base outline. Rev B is the same netlist, apart from sizing and
+buffering by repair, in an outline 55.2 um narrower, which gives the video
+encoder a full-height strip on the east side. Both revisions have the same
+ports, clocks, resets, supplies and scan chains. The function and the ports
+are specified in the Seabreeze-TMO Specification and the Seabreeze-TMO
+Interface; these notes give what the chip floorplan, power grid, timing and
+test need.
+
+=========
+1 Outline
+=========
+
+The outlines are given below in um. The origin is the lower left corner of
+the die, and the block has no halo of its own beyond the margin between die
+and core.
+
+============== ================== ================== ==============
+Revision       Die                Core               Die area mm2
+============== ================== ================== ==============
+Rev A          2175.34 x 1980.16  2144.98 x 1947.52  4.308
+Rev B          2120.14 x 1980.16  2089.78 x 1947.52  4.198
+============== ================== ================== ==============
+
+The core starts at (15.18, 16.32) in both revisions. Rev B is rev A with the
+east 55.2 um removed. The north, south and west sides are identical, so a
+chip floorplan can place rev B where rev A stood and give the strip to the
+encoder.
+
+=========
+2 Pin map
+=========
+
+Every signal pin is a rectangle on the die edge. The groups are listed
+below, with the pin centres along the edge. In rev B the east pins keep
+their heights, order and spacing on the new east edge at x = 2120.14 um, and
+every other pin is exactly where it is in rev A.
+
+========== ================================================ ====== ===== ========== ===========================
+Edge       Pins                                             Layer  Count Pitch (um) Span of centres (um)
+========== ================================================ ====== ===== ========== ===========================
+West       ``s_axis_*``, ``s_axis_aclk`` at the top and     met3      79 1.36       y 1429.55 to 1535.63
+           ``s_axis_tdata[0]`` at the bottom
+East       ``m_axis_*``, ``m_axis_tvalid`` at the top and   met3      68 1.36       y 1437.03 to 1528.15
+           ``m_axis_tdata[0]`` at the bottom
+North      clock, reset and scan                            met2      20 0.92       x 699.82 to 717.30
+South      none                                             --         0 --         --
+========== ================================================ ====== ===== ========== ===========================
+
+The north pins lie above the gap between the two north-west SRAMs, the only
+free core that rev A and rev B share at that edge, so they are close
+together. Their order from west to east is given by ``flow/floorplan.tcl``
+and printed in each revision's pin table (``make pin-report``). The pin
+comparison between the revisions (``make revb-compare-pins``) checks every
+pin's name, edge, position, layer and size.
+
+===================
+3 Clocks and resets
+===================
+
+The clocks and resets are listed below (Seabreeze-TMO Specification,
+sections 9.1 and 10.5).
+
+=================== ================================ ===================================
+Port                Function                         Requirement
+=================== ================================ ===================================
+``core_clk``        core clock                       9.434 ns (106 MHz), 40 ns in shift
+``s_axis_aclk``     input stream clock               13.468 ns (74.25 MHz), asynchronous
+                                                     to ``core_clk``, 40 ns in shift
+``core_rst_n``      core reset, asynchronous, low    at least 5 T_s + 4 T_c (105.1 ns)
+``s_axis_aresetn``  stream reset, asynchronous, low  at least 2 T_s (26.9 ns)
+=================== ================================ ===================================
+
+Both trees are built inside the block. The core clock reaches its registers
+3.5 ns after the port at ss_100C_1v60, and the port budgets below are
+referred to the clock at the registers, so the chip's clock tree must
+deliver ``core_clk`` to the block's pin that much earlier than to the
+encoder's registers, or the encoder must take the difference from its own
+budget. The latency of each corner is in the Liberty views.
+
+==============
+4 Port budgets
+==============
+
+The budgets are those of the Seabreeze-TMO Interface, section 2, and are met
+at every corner in both revisions. The written SDC of each mode gives them
+as resolved delays at the block's pins.
+
+=============================================== ================ ====================================
+Ports                                           Clock            Budget
+=============================================== ================ ====================================
+``s_axis_tdata``, ``_tuser``, ``_tlast``,       ``s_axis_aclk``  input delay 6.1 ns
+``_tvalid``
+``s_axis_tready``                               ``s_axis_aclk``  output delay 6.7 ns
+``m_axis_tdata``, ``_tuser``, ``_tlast``,       ``core_clk``     output delay 4.7 ns
+``_tvalid``
+``m_axis_tready``                               ``core_clk``     input delay 3.8 ns
+=============================================== ================ ====================================
+
+The SDCs of the hand-off hold these delays at the slow corner. For hold at
+the fast corner the chip should time the block from its Liberty view of that
+corner, whose clock-to-output and hold arcs are the fast ones.
+
+=====================
+5 Power and IR budget
+=====================
+
+The block has one supply, ``VDD`` (``vccd1`` of the SRAMs), and one ground,
+``VSS``, at 1.8 V nominal. Each is brought out as 10 um met5 pins at the
+west and east ends of the block's horizontal met5 straps, 1.6 um wide at a
+pitch of 27.2 um, so the chip grid joins the block on met5 at both side
+edges. The north and south edges carry no supply pins.
+
+Power at tt_025C_1v80 on the sustained workload is about 190 mW, most of it
+in the eleven SRAMs, each counted at 8 mW as the specification asks. The
+static drop inside the block, fed at its pins, is under 0.5% of the supply
+(run records 11 to 13), against the block's share of 3%. The chip's own drop
+to the block's pins adds to it.
+
+=========================
+6 Keep-outs and routing
+=========================
+
+The block uses met1 to met4 for signals and met4 and met5 for its grid,
+and covers its whole die. The chip must not route over the block on met1 to
+met5, and its met5 straps must meet the block's supply pins at the west and
+east edges rather than cross the block. The abstract LEF closes met1 to met4
+over the core and gives the met5 straps as obstructions between the supply
+pins.
+
+======
+7 Scan
+======
+
+The block has full scan in eight chains, entered and left at the north pins
+(Seabreeze-TMO Specification, section 11.1). Chain 7 holds the 1,388 flops
+of ``s_axis_aclk``, and chains 0 to 6 share the ``core_clk`` flops, 1,522 or
+1,523 each. ``scan_mode`` at 1 bypasses the reset synchronizers and
+``scan_en`` at 1 shifts. Each chain's input and output has a buffer at its
+pin. The chains shift at 25 MHz, and the shift mode's SDC times them.
+
+=======
+8 Views
+=======
+
+``make views`` builds the hand-off views of a revision from its signed-off
+database, into ``build/views/``, with a manifest of sizes and hashes. They
+are not committed.
+
+=============================== ================================================================
+View                            Made by
+=============================== ================================================================
+GDS                             the flow's merge of the final DEF, with the pin shapes on the
+                                pin datatype
+LEF abstract                    the router's abstract, with met1 to met4 closed over the core
+                                and the met5 straps as obstructions between the supply pins
+Liberty at ss, tt and ff        the router's timing model, each corner in a session of its own
+                                with that corner's sign-off parasitics
+Netlists                        the routed netlist, with and without supply pins
+SPEF at ss, tt and ff           the sign-off extraction of the final layout
+SDC for func and shift          the project's SDC with every computed delay written as a number,
+                                so that it stands alone in an integrator's tool
+=============================== ================================================================
+
+For rev B the command is ``make views VIEWS_REVISION=revb
+VIEWS_WORK=build/revb/seabreeze_tmo
+VIEWS_SPEF_DIR=build/signoff/seabreeze_tmo_revb/parasitics``.
+
+===============================
+9 Differences between revisions
+===============================
+
+The differences are listed below. Everything else, the ports, clocks,
+resets, budgets, supplies, scan chains and the logic, is the same.
+
+======================= ============================= =============================
+Item                    Rev A                         Rev B
+======================= ============================= =============================
+Die width               2175.34 um                    2120.14 um
+East pins               on x = 2175.34 um             on x = 2120.14 um, same heights
+East column of SRAMs    x = 1477.06 um                x = 1421.86 um
+Centre column of SRAMs  x = 745.66 um                 x = 718.52 um
+Gaps between columns    47.38 and 48.30 um            20.24 um
+Utilization             54.2%                         59.9%
+Placement, tree, wires  its own                       placed, built and routed again
+======================= ============================= =============================
