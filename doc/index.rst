@@ -8,3 +8,4 @@ Seabreeze-TMO Documentation
    specification
    interface
    design_review
+   integration
