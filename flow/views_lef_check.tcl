@@ -103,7 +103,7 @@ set supply_layers [lsort -unique [lmap entry $supply_shapes { lindex $entry 0 }]
 set lowest_supply [tcl::mathfunc::min {*}[lmap layer $supply_layers { [[ord::get_db_tech] findLayer $layer] getRoutingLevel }]]
 
 source [file join [file dirname [info script]] core_extent.tcl]
-set core [odb::Rect {*}[core_extent $block]]
+lassign [core_extent $block] core_x0 core_y0 core_x1 core_y1
 set closed {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_supply} {
@@ -114,7 +114,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   set covered 0
   foreach entry $obstructions {
     lassign $entry obstruction_layer x0 y0 x1 y1
-    if {$obstruction_layer eq $layer_name && $x0 <= [$core xMin] && $y0 <= [$core yMin] && $x1 >= [$core xMax] && $y1 >= [$core yMax]} {
+    if {$obstruction_layer eq $layer_name && $x0 <= $core_x0 && $y0 <= $core_y0 && $x1 >= $core_x1 && $y1 >= $core_y1} {
       set covered 1
     }
   }
