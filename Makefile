@@ -50,8 +50,9 @@ routed: $(FLOW_WORK)/eco.done
 # ---------------------------------------------------------------------------
 # Landing test: what CI runs
 # ---------------------------------------------------------------------------
-# The SRAM slew is read on the parasitics that the routed check extracted.
-routed-sram-slew: routed
+# The SRAM slew is read on the parasitics that the routed check extracted,
+# which the test list runs first.
+routed-sram-slew:
 	$(MAKE) --no-print-directory sram-slew sram-slew-bad SLEW_PARASITICS=$(BUILD)/signoff/routed/parasitics
 
 test:
