@@ -85,9 +85,9 @@ equiv-flow-synth: $(EQUIV_DIR)/ref/seabreeze_tmo.v $(EQUIV_SYNTH)/seabreeze_tmo.
 # ---------------------------------------------------------------------------
 # Any database of the flow can stand in, e.g.
 # make equiv-layout EQUIV_LAYOUT_DB=build/flow/seabreeze_tmo/results/3_place.odb
-EQUIV_LAYOUT_DB ?= $(FLOW_RESULTS)/6_final.odb
+EQUIV_LAYOUT_DB ?= $(FLOW_RESULTS)/$(FINAL_STAGE).odb
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_WORK)/final.done
+$(FLOW_RESULTS)/$(FINAL_STAGE).odb: $(FLOW_WORK)/eco.done
 
 equiv-layout: $(EQUIV_LAYOUT_DB) $(EQUIV_DIR)/ref/seabreeze_tmo_noscan.v $(EQUIV_SYNTH)/seabreeze_tmo.v
 	mkdir -p $(EQUIV_DIR)/layout
