@@ -234,7 +234,7 @@ findings are listed below.
      - None to the plan: the passages are 149.5 um wide in rev A and 122.3
        um in rev B, and the line buffer groups no longer cross them.
      - the cut analysis of the routed layout, and global routing of rev B
-       (run records 10 and 11).
+       (run records 10 and 14).
    * - F3-5
      - ``m_axis_tready`` reaches every ``advance`` copy, up to 2,000 um from
        the east pin, in 5.33 ns, the path that missed by 0.44 ns before RTL
@@ -297,9 +297,16 @@ A review of the work that had landed by run 8 found the cases listed below.
      - Five mutant survivors of the default draw and four of ``--seed 2``
        were argued equivalent in run 3, not proved.
      - medium
-     - Each is proved equivalent by the equivalence checker or the open
-       provers, or killed by a better test (run record 9).
-     - ``make mutant-proofs`` and ``make mutant-proofs-bad``.
+     - Five are proved equivalent on the smallest unit that holds them, with
+       the input rules of the specification. One (the first stage of the
+       stream copy of the core reset stuck at 1) differs: it releases the
+       write side one stream cycle early, within the bounds the
+       specification gives, so no test written from the specification can
+       kill it. Three stay unproved, with the reason in run record 9. The
+       equivalence checker answered none of the nine within its budget.
+     - ``make mutant-proofs`` and ``make mutant-proofs-bad`` (five proofs,
+       and three bench-caught mutants that each give a counterexample).
+       Listed as open in the README.
    * - R2-3
      - The ECO stage named three nets of the run 5 database and stopped on
        any other layout.

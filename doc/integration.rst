@@ -79,12 +79,14 @@ Port                Function                         Requirement
 ``s_axis_aresetn``  stream reset, asynchronous, low  at least 2 T_s (26.9 ns)
 =================== ================================ ===================================
 
-Both trees are built inside the block. The core clock reaches its registers
-3.5 ns after the port at ss_100C_1v60, and the port budgets below are
+Both trees are built inside the block. At ss_100C_1v60 the core clock
+reaches its registers 3.63 ns after the port in rev A and 5.13 ns in rev B,
+whose tree was built again for its new placement. The port budgets below are
 referred to the clock at the registers, so the chip's clock tree must
 deliver ``core_clk`` to the block's pin that much earlier than to the
 encoder's registers, or the encoder must take the difference from its own
-budget. The latency of each corner is in the Liberty views.
+budget. The chip's tree therefore differs between the revisions. The
+latency of each corner is in each revision's Liberty views.
 
 ==============
 4 Port budgets
@@ -119,11 +121,13 @@ west and east ends of the block's horizontal met5 straps, 1.6 um wide at a
 pitch of 27.2 um, so the chip grid joins the block on met5 at both side
 edges. The north and south edges carry no supply pins.
 
-Power at tt_025C_1v80 on the sustained workload is about 190 mW, most of it
-in the eleven SRAMs, each counted at 8 mW as the specification asks. The
-static drop inside the block, fed at its pins, is under 0.5% of the supply
-(run records 11 to 13), against the block's share of 3%. The chip's own drop
-to the block's pins adds to it.
+Power at tt_025C_1v80 on the sustained workload is 189.2 mW in rev A and
+191.3 mW in rev B, of which the eleven SRAMs take 119.5 mW, each counted at
+8 mW as the specification asks. The static drop inside the block, fed at its
+pins, is 0.46% of the supply in rev A and 0.51% in rev B (run records 11 and
+14), against the 3% of the specification, which the chip shares between its
+own grid and the block's. These figures rest on the SRAMs' typical views and
+are estimates.
 
 =========================
 6 Keep-outs and routing

@@ -12,7 +12,7 @@ of uncertainty, hold at ff_n40C_1v95. Utilization follows the specification's
 definition (standard cells over core less macros). A dash means the stage was
 not reached or the figure was not measured.
 
-.. table:: Runs of rev A
+.. table:: Runs of rev A and rev B
 
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
    Run  Commit              Stage                  WNS (ns)         TNS (ns)  Hold (ns)  Overflow        DRC  Area           Record
@@ -24,6 +24,12 @@ not reached or the figure was not measured.
    6    33a9b94             sign-off               +0.133           0         +0.106     --              0    41.9%          `r06_first_signoff.rst`_
    7    be1cbd2 to d6dbc5d  GDS, sign-off subsets  -2.19 to +0.296  --        +0.081     4,534 to 9,312  0    38.8 to 42.6%  `r07_layout_iterations.rst`_
    8    d6dbc5d             sign-off, PASS         +0.296           0         +0.081     4,534           0    42.1%          `r08_signoff_pass.rst`_
+   9    --                  mutant proofs          --               --        --         --              --   --             `r09_mutant_proofs.rst`_
+   10   3f23b27             global route trials    -0.93 to +0.43   --        --         3,166 best      0    54.2%          `r10_utilization_attempts.rst`_
+   11   9c14d05             sign-off, PASS         +0.296           0         +0.093     --              0    54.2%          `r11_reva_signoff.rst`_
+   12   c616fa7             sign-off, 1 check      +0.421           0         +0.026     --              0    54.2%          `r11_reva_signoff.rst`_
+   13   e45e256             sign-off, PASS         +0.358           0         +0.082     2,005           0    54.2%          `r11_reva_signoff.rst`_
+   14   46c5eb4             rev B sign-off         REVB_W           0         REVB_H     3,060           0    59.9%          `r14_revb.rst`_
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -33,6 +39,10 @@ not reached or the figure was not measured.
 .. _r06_first_signoff.rst: r06_first_signoff.rst
 .. _r07_layout_iterations.rst: r07_layout_iterations.rst
 .. _r08_signoff_pass.rst: r08_signoff_pass.rst
+.. _r09_mutant_proofs.rst: r09_mutant_proofs.rst
+.. _r10_utilization_attempts.rst: r10_utilization_attempts.rst
+.. _r11_reva_signoff.rst: r11_reva_signoff.rst
+.. _r14_revb.rst: r14_revb.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off run are
