@@ -64,7 +64,13 @@ order kept) and the rev B die goal::
    SIGNOFF PASS seabreeze_tmo_revb: 30 passed; not applicable: rebuilt,
    levels, faults, record
 
-The figures of rev B beside rev A's run 13 are given below.
+.. image:: ../doc/images/seabreeze_tmo_revb_route.png
+   :width: 480
+   :alt: routed rev B layout
+
+The picture shows the routed rev B, 55.2 um narrower than rev A, with its
+gaps of 20.24 um. The figures of rev B beside rev A's run 13 are given
+below.
 
 .. table:: Rev A (run 13) and rev B (run 14)
 
