@@ -69,7 +69,7 @@ test:
 signoff:
 	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report \
 	  cut-analysis sram-slew revb-final revb-signoff-run revb-check-floorplan revb-check-regions \
-	  revb-compare-pins revb-sram-slew revb-cut-analysis
+	  revb-compare-pins revb-sram-slew revb-cut-analysis revb-scan-sim
 
 signoff-run: $(FLOW_WORK)/eco.done
 	$(SIGNOFF) -j 8

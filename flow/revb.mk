@@ -73,3 +73,10 @@ revb-cut-analysis:
 
 revb-signoff-run: revb-final
 	signoff run $(REVB_CONFIG) -j 8
+
+# Rev B keeps rev A's chains, whose list the stitch wrote beside rev A's
+# netlist.
+.PHONY: revb-scan-sim
+revb-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(REVB_WORK)/results/$(FINAL_STAGE).v \
+	  SCAN_CHAINS=$(REVA_WORK)/results/scan_chains.txt
