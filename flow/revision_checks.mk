@@ -108,8 +108,9 @@ sram-slew:
 	$(HIDE_INFO) $(SLEW_DIR)/$(SLEW_CORNER).log
 
 # The broken copy of the SPEF has every capacitance of the net at
-# u_pyramid.u_lb4.u_macro/addr0[1] multiplied by 50. That pin has the lowest
-# address slew of the run it was chosen on.
+# u_pyramid.u_lb4.u_macro/addr0[1] multiplied by 1000, which takes that pin
+# far over the limit however short its net is; a factor of 50 sufficed on
+# the rows floorplan and not on the spine's.
 SLEW_BAD_PIN = u_pyramid.u_lb4.u_macro/addr0[1]
 
 sram-slew-bad:
@@ -120,10 +121,10 @@ sram-slew-bad:
 	     NR == FNR && $$1 == "*D_NET" { net = $$2 } \
 	     NR == FNR && $$1 == "*I" && $$2 == key ":" port { target = net } \
 	     NR == FNR { next } \
-	     $$1 == "*D_NET" { inside = ($$2 == target); if (inside) $$3 *= 50 } \
+	     $$1 == "*D_NET" { inside = ($$2 == target); if (inside) $$3 *= 1000 } \
 	     inside && $$1 == "*CAP" { caps = 1 } \
 	     inside && $$1 == "*RES" { caps = 0 } \
-	     inside && caps && $$1 ~ /^[0-9]+$$/ { $$NF *= 50; scaled++ } \
+	     inside && caps && $$1 ~ /^[0-9]+$$/ { $$NF *= 1000; scaled++ } \
 	     $$1 == "*END" { inside = 0; caps = 0 } \
 	     { print } \
 	     END { print scaled " capacitances of net " target " scaled" > "/dev/stderr"; exit !scaled }' \
