@@ -935,3 +935,7 @@ crossing check found that flop acting as a synchronizer stage. From freeze on
 the RTL changes only as a patch for an ECO. Results are recorded with the
 runs (``runs/``), and the README gives the measured figures against the
 targets.
+
+The spine floorplan of section 12 came after RTL freeze and changed no RTL.
+Rev B was made from rev A's final database with no patch to the RTL or the
+tests, so both revisions carry the frozen RTL.
