@@ -46,16 +46,21 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C
 # flow/floorplan.tcl after synthesis and kept in the file included here.
 -include $(WORK_HOME)/floorplan_size.mk
 
-# The macro arrangement, described in flow/floorplan.tcl
+# The macro arrangement, described in flow/floorplan.tcl, and the narrowest
+# gap between macro columns that rev B may keep, which bounds the width
 export FLOORPLAN_ARRANGEMENT ?= spine
-export FLOORPLAN_MIN_GAP ?= 20
+export FLOORPLAN_MIN_GAP     ?= 20
 
 export POST_SYNTH_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
-export PDN_STRAP_PITCH    ?= 81.42
 export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# The met4 straps stand three times further apart than the first grid's, to
+# give the channels back the met2 and met3 tracks that the via stacks at
+# each rail take; IR drop stays under 0.5%.
+export PDN_STRAP_PITCH ?= 81.42
 
 # The floorplan gives each SRAM its own port 1 tie in the nearest gap, so
 # the flow's own tie splitting is left out.
@@ -72,8 +77,9 @@ export IO_PLACER_V       = met2
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# Cells and taps take about 60% of the free core, so the placer aims a
-# little above that and leaves the rest spread for repair and the tree.
+# Cells take 54% of the free core. The placer aims just above that, so that
+# the pyramid logic spreads over the centre rather than packing the
+# passages beside u_st2, and leaves room for repair and the tree.
 export PLACE_DENSITY ?= 0.57
 
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cell_padding.tcl
