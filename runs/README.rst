@@ -29,7 +29,8 @@ not reached or the figure was not measured.
    11   9c14d05             sign-off, PASS         +0.296           0         +0.093     --              0    54.2%          `r11_reva_signoff.rst`_
    12   c616fa7             sign-off, 1 check      +0.421           0         +0.026     --              0    54.2%          `r11_reva_signoff.rst`_
    13   e45e256             sign-off, PASS         +0.358           0         +0.082     2,005           0    54.2%          `r11_reva_signoff.rst`_
-   14   46c5eb4             rev B sign-off         REVB_W           0         REVB_H     3,060           0    59.9%          `r14_revb.rst`_
+   14   46c5eb4             rev B sign-off, PASS   +0.210           0         +0.098     3,060           0    59.9%          `r14_revb.rst`_
+   15   --                  release, both PASS     +0.358, +0.210   0         --         --              0    --             `r15_release.rst`_
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -43,6 +44,7 @@ not reached or the figure was not measured.
 .. _r10_utilization_attempts.rst: r10_utilization_attempts.rst
 .. _r11_reva_signoff.rst: r11_reva_signoff.rst
 .. _r14_revb.rst: r14_revb.rst
+.. _r15_release.rst: r15_release.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off run are
