@@ -58,8 +58,8 @@ routed-sram-slew:
 test:
 	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad \
 	  place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early \
-	  final routed routed-sram-slew cut-analysis cut-analysis-bad \
-	  compare-pins-selftest compare-pins-bad revb-final revb-compare-pins \
+	  final spare-coverage spare-coverage-bad routed routed-sram-slew cut-analysis cut-analysis-bad \
+	  compare-pins-selftest compare-pins-bad revb-final revb-compare-pins revb-spare-coverage \
 	  scan-sim scan-sim-broken equiv-synth equiv-layout equiv-bad mutant-proofs mutant-proofs-bad
 
 # ---------------------------------------------------------------------------
@@ -68,8 +68,8 @@ test:
 # Both revisions, each by the sign-off command and the own checks
 signoff:
 	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report \
-	  cut-analysis sram-slew revb-final revb-signoff-run revb-check-floorplan revb-check-regions \
-	  revb-compare-pins revb-sram-slew revb-cut-analysis revb-scan-sim
+	  cut-analysis sram-slew spare-coverage revb-final revb-signoff-run revb-check-floorplan revb-check-regions \
+	  revb-compare-pins revb-sram-slew revb-cut-analysis revb-scan-sim revb-spare-coverage
 
 signoff-run: $(FLOW_WORK)/eco.done
 	$(SIGNOFF) -j 8

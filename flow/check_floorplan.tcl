@@ -44,7 +44,7 @@ proc microns {value} {
   return [expr {$value / double($dbu)}]
 }
 
-source [file join [file dirname [info script]] core_extent.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 set die  [$block getDieArea]
 lassign [lmap value [core_extent $block] { microns $value }] core_x0 core_y0 core_x1 core_y1
 
@@ -53,8 +53,10 @@ lassign [lmap value [core_extent $block] { microns $value }] core_x0 core_y0 cor
 # ---------------------------------------------------------------------------
 set macros {}
 set cells  {}
-set cell_area  0.0
-set macro_area 0.0
+set cell_area   0.0
+set macro_area  0.0
+set budget_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -64,6 +66,12 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] eq "CORE" && ![regexp {(fill|decap|tapvpwrvgnd)} [$master getName]]} {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
+    if {[budget_cell $inst]} {
+      set budget_area [expr {$budget_area + $area}]
+    }
+    if {[spare_cell $inst]} {
+      incr spare_count
+    }
   }
 }
 set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
@@ -72,6 +80,8 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "core %.2f x %.2f um, %d macros, %d cells of %.0f um2" \
   [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [llength $macros] [llength $cells] $cell_area]
 puts [format "utilization %.2f%% of the core less the macros" $utilization]
+set spare_utilization [expr {100.0 * $budget_area / ($core_area - $macro_area)}]
+puts [format "starting utilization with %d spare cells %.2f%% (synthesized cells and spares)" $spare_count $spare_utilization]
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -86,6 +96,11 @@ if {$stage eq "floorplan"} {
   set high $::env(CHECK_UTILIZATION_MAX)
   check [expr {$utilization >= $low && $utilization <= $high}] \
     [format "starting utilization %.2f%% between %.1f%% and %.1f%%" $utilization $low $high] utilization
+} else {
+  # Once placed, the spares count in the starting utilization
+  set low $::env(CHECK_SPARE_UTILIZATION_MIN)
+  check [expr {$spare_count > 0 && $spare_utilization >= $low}] \
+    [format "starting utilization with %d spare cells %.2f%%, %.1f%% or more" $spare_count $spare_utilization $low] utilization
 }
 
 # ---------------------------------------------------------------------------
@@ -255,11 +270,17 @@ proc driven_by_port {net port} {
   return 0
 }
 
+# Spare flops stay out of the chains, with their scan pins tied off
 set plain_flops 0
 set loose_enables 0
 set stitched 0
+set spare_flops 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
+  if {[spare_cell $cell]} {
+    incr spare_flops [regexp {^sky130_fd_sc_hd__s(e?)df} $master]
+    continue
+  }
   if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
     incr plain_flops
   }
@@ -275,6 +296,7 @@ foreach cell $cells {
 }
 check [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops plain)"
 check [expr {$loose_enables == 0}] "every scan enable reaches scan_en ($loose_enables do not)"
+puts "note  $spare_flops spare flops are outside the chains"
 if {$stitched == 0} {
   puts "note  scan chains are not stitched yet"
 }

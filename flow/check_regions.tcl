@@ -17,132 +17,78 @@ proc box_microns {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
 }
 
-source [file join [file dirname [info script]] core_extent.tcl]
-lassign [lmap value [core_extent $block] { expr {$value / double($dbu)} }] core_x0 core_y0 core_x1 core_y1
+source [file join [file dirname [info script]] regions.tcl]
 
 # ---------------------------------------------------------------------------
-# Macros and hard blockages
+# Macros
 # ---------------------------------------------------------------------------
-set obstacles {}
-set groups [dict create group_a {} group_b {} state {}]
+set groups [dict create group_a 0 group_b 0 state 0]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set box [box_microns [$inst getBBox]]
-  lappend obstacles $box
   set wrapper [lindex [split [$inst getName] ./] end-1]
   switch -regexp $wrapper {
-    {^u_lb[0-3]$} { dict lappend groups group_a $box }
-    {^u_lb[4-7]$} { dict lappend groups group_b $box }
-    {^u_st[0-2]$} { dict lappend groups state $box }
+    {^u_lb[0-3]$} { dict incr groups group_a }
+    {^u_lb[4-7]$} { dict incr groups group_b }
+    {^u_st[0-2]$} { dict incr groups state }
   }
 }
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
-    lappend obstacles [box_microns [$blockage getBBox]]
-  }
-}
-
-set counts [lmap group {group_a group_b state} { llength [dict get $groups $group] }]
+set counts [dict values $groups]
 if {$counts ne {4 4 3}} {
   puts "REGIONS FAIL expected 4, 4 and 3 macros in group A, group B and the state SRAMs, found $counts"
   exit 1
 }
 
 # ---------------------------------------------------------------------------
-# Regions
+# Regions and free area
 # ---------------------------------------------------------------------------
-# The side columns are the macros flush with the core's west and east edges.
-# Each column, and the centre between them, is split at half the core's
-# height.
-proc extent {boxes index function} {
-  return [tcl::mathfunc::$function {*}[lmap box $boxes { lindex $box $index }]]
-}
-
-set all_macros [concat [dict get $groups group_a] [dict get $groups group_b] [dict get $groups state]]
-set west_column [lmap box $all_macros { expr {abs([lindex $box 0] - $core_x0) < 0.01 ? $box : [continue]} }]
-set east_column [lmap box $all_macros { expr {abs([lindex $box 2] - $core_x1) < 0.01 ? $box : [continue]} }]
-if {[llength $west_column] == 0 || [llength $east_column] == 0} {
-  puts "REGIONS FAIL no macro column stands on the core's west or east edge"
+set regions [floorplan_regions $block]
+if {[string match no* $regions]} {
+  puts "REGIONS FAIL $regions"
   exit 1
 }
-set west_x [extent $west_column 2 max]
-set east_x [extent $east_column 0 min]
-set split_y [expr {($core_y0 + $core_y1) / 2}]
-
-set regions [dict create \
-  west_upper   [list $core_x0 $split_y $west_x  $core_y1] \
-  west_lower   [list $core_x0 $core_y0 $west_x  $split_y] \
-  centre_upper [list $west_x  $split_y $east_x  $core_y1] \
-  centre_lower [list $west_x  $core_y0 $east_x  $split_y] \
-  east_upper   [list $east_x  $split_y $core_x1 $core_y1] \
-  east_lower   [list $east_x  $core_y0 $core_x1 $split_y]]
-
-# ---------------------------------------------------------------------------
-# Free area
-# ---------------------------------------------------------------------------
-# The region less the macro footprints and hard blockages, as utilization is
-# measured
+set obstacles [region_obstacles $block]
 dict for {region bounds} $regions {
-  lassign $bounds x0 y0 x1 y1
-  set free [expr {($x1 - $x0) * ($y1 - $y0)}]
-  foreach obstacle $obstacles {
-    lassign $obstacle ox0 oy0 ox1 oy1
-    set overlap_x [expr {min($x1, $ox1) - max($x0, $ox0)}]
-    set overlap_y [expr {min($y1, $oy1) - max($y0, $oy0)}]
-    if {$overlap_x > 0 && $overlap_y > 0} {
-      set free [expr {$free - $overlap_x * $overlap_y}]
-    }
-  }
-  dict set free_area $region $free
-  dict set cell_area $region 0.0
+  dict set free_area  $region [region_free_area $bounds $obstacles]
+  dict set cell_area  $region 0.0
   dict set cell_count $region 0
+  dict set spare_count $region 0
 }
 
 # ---------------------------------------------------------------------------
 # Cell area
 # ---------------------------------------------------------------------------
-# A cell counts in the region that holds its centre. The budget is the
-# synthesized netlist's, so the cells that the layout adds (repair and tree
-# buffers, ties, antenna diodes) are left out. Synthesis names every cell
-# by its unit, or _N_ at the top.
+# A cell counts in the region that holds its centre. The budget holds the
+# synthesized netlist and the spare cells.
 set outside 0
 set added   0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![string match CORE* [$master getType]] ||
-      [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {(fill|decap|tapvpwrvgnd)} [$master getName]]} {
+  if {![logic_cell $inst]} {
     continue
   }
-  if {[string first . [$inst getName]] < 0 && ![regexp {^_\d+_$} [$inst getName]]} {
+  if {![budget_cell $inst]} {
     incr added
     continue
   }
   lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
-  set x [expr {($cx0 + $cx1) / 2}]
-  set y [expr {($cy0 + $cy1) / 2}]
-  set home ""
-  dict for {region bounds} $regions {
-    lassign $bounds x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set home $region
-      break
-    }
-  }
+  set home [region_of $regions [expr {($cx0 + $cx1) / 2}] [expr {($cy0 + $cy1) / 2}]]
   if {$home eq ""} {
     incr outside
     continue
   }
   dict set cell_area $home [expr {[dict get $cell_area $home] + ($cx1 - $cx0) * ($cy1 - $cy0)}]
   dict incr cell_count $home
+  if {[spare_cell $inst]} {
+    dict incr spare_count $home
+  }
 }
 
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
-puts [format "%-12s %9s %9s %9s %9s %10s %8s %10s %8s  %s" \
-  region x0_um y0_um x1_um y1_um free_mm2 cells cells_mm2 density result]
+puts [format "%-12s %9s %9s %9s %9s %10s %8s %7s %10s %8s  %s" \
+  region x0_um y0_um x1_um y1_um free_mm2 cells spares cells_mm2 density result]
 set failures 0
 set total_free  0.0
 set total_cells 0.0
@@ -160,11 +106,12 @@ dict for {region bounds} $regions {
     set result FAIL
     incr failures
   }
-  puts [format "%-12s %9.2f %9.2f %9.2f %9.2f %10.4f %8d %10.4f %7.2f%%  %s" \
-    $region {*}$bounds [expr {$free / 1e6}] $count [expr {$used / 1e6}] $density $result]
+  puts [format "%-12s %9.2f %9.2f %9.2f %9.2f %10.4f %8d %7d %10.4f %7.2f%%  %s" \
+    $region {*}$bounds [expr {$free / 1e6}] $count [dict get $spare_count $region] [expr {$used / 1e6}] $density $result]
 }
-puts [format "%-12s %9s %9s %9s %9s %10.4f %8d %10.4f %7.2f%%" total "" "" "" "" \
-  [expr {$total_free / 1e6}] $total_count [expr {$total_cells / 1e6}] [expr {100.0 * $total_cells / $total_free}]]
+puts [format "%-12s %9s %9s %9s %9s %10.4f %8d %7d %10.4f %7.2f%%" total "" "" "" "" \
+  [expr {$total_free / 1e6}] $total_count [tcl::mathop::+ {*}[dict values $spare_count]] \
+  [expr {$total_cells / 1e6}] [expr {100.0 * $total_cells / $total_free}]]
 
 puts "$added cells added by the layout are not counted"
 if {$outside > 0} {

@@ -66,3 +66,43 @@ pin-report-bad: $(FLOW_WORK)/place.done
 	! $(call pin_check,$(PIN_DIR)/moved.def,$(PIN_DIR)/moved.pins.txt,$(PIN_DIR)/pins_bad.log)
 	$(HIDE_INFO) $(PIN_DIR)/pins_bad.log
 	grep -q "^PINS FAIL" $(PIN_DIR)/pins_bad.log
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The list is the one that the spare stage wrote, and the reach is the
+# flow's own setting.
+SPARE_DEF    ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
+SPARE_LIST   ?= $(FLOW_RESULTS)/spare_cells.txt
+SPARE_REACH  ?= $(shell awk '$$2 == "SPARE_REACH" { print $$4 }' flow/config.mk)
+SPARE_REGION ?= centre_lower
+SPARE_DIR    ?= $(CHECKS_DIR)/spares
+
+spare_check = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(1) SPARE_LIST=$(SPARE_LIST) SPARE_REACH=$(SPARE_REACH) \
+  CHECK_LIMIT=$(REGION_LIMIT) $(LAYOUT_TCL) flow/check_spares.tcl > $(2) 2>&1
+
+.PHONY: spare-coverage spare-coverage-bad
+
+spare-coverage: $(FLOW_WORK)/eco.done
+	mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/spares.log) || ($(HIDE_INFO) $(SPARE_DIR)/spares.log; false)
+	$(HIDE_INFO) $(SPARE_DIR)/spares.log
+
+# The broken copy loses every spare cell of one region.
+spare-coverage-bad: $(FLOW_WORK)/eco.done
+	mkdir -p $(SPARE_DIR)
+	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') 'read_def $(SPARE_DEF)' \
+	  'source flow/regions.tcl' \
+	  'set block [ord::get_db_block]' \
+	  'set regions [floorplan_regions $$block]' \
+	  'set dbu [$$block getDbUnitsPerMicron]' \
+	  'set removed 0' \
+	  'foreach inst [$$block getInsts] { if {[spare_cell $$inst]} { set box [$$inst getBBox]; if {[region_of $$regions [expr {[$$box xMin] / double($$dbu)}] [expr {[$$box yMin] / double($$dbu)}]] eq "$(SPARE_REGION)"} { odb::dbInst_destroy $$inst; incr removed } } }' \
+	  'puts "$$removed spare cells of $(SPARE_REGION) removed"' \
+	  'if {$$removed == 0} { exit 1 }' \
+	  'write_def $(SPARE_DIR)/removed.def' > $(SPARE_DIR)/remove.tcl
+	$(LAYOUT_TCL) $(SPARE_DIR)/remove.tcl > $(SPARE_DIR)/remove.log 2>&1 || ($(HIDE_INFO) $(SPARE_DIR)/remove.log; false)
+	grep "spare cells of" $(SPARE_DIR)/remove.log
+	! $(call spare_check,$(SPARE_DIR)/removed.def,$(SPARE_DIR)/spares_bad.log)
+	$(HIDE_INFO) $(SPARE_DIR)/spares_bad.log
+	grep -q "^SPARES FAIL" $(SPARE_DIR)/spares_bad.log

@@ -84,6 +84,14 @@ export PLACE_DENSITY ?= 0.57
 
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/cell_padding.tcl
 
+# Spare cell groups, one to each tile of logic no larger than the pitch in
+# each region, and more where logic lies beyond the reach of any group. A
+# region takes only the groups that its budget leaves room for.
+export SPARE_PITCH        ?= 170
+export SPARE_REACH        ?= 150
+export SPARE_MIN_CELLS    ?= 40
+export SPARE_REGION_LIMIT ?= 60
+
 # The chains are stitched by location once global placement has put the
 # flops in their places, ahead of repair and legalization.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_finish.tcl
@@ -103,8 +111,8 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The platform RC reads some long nets optimistic against the sign-off
-# extraction, so repair keeps a margin. With 60 um gaps a margin of 0.35 ns
-# overflowed global routing; with the wider gaps 0.25 ns routes.
+# extraction, so repair keeps a margin. A margin of 0.35 ns added enough
+# buffers to overflow global routing in the first floorplan.
 export SETUP_SLACK_MARGIN = 0.25
 export HOLD_SLACK_MARGIN  = 0.10
 

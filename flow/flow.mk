@@ -35,6 +35,7 @@ include tools/flow.mk
 CTS_SCRIPTS          = flow/cts_prepare.tcl flow/cts_repair.tcl flow/cell_padding.tcl flow/stage_report.tcl
 GLOBAL_ROUTE_SCRIPTS = flow/global_route_prepare.tcl flow/global_route_finish.tcl flow/cell_padding.tcl flow/stage_report.tcl
 FINAL_SCRIPTS        = flow/final_figures.tcl flow/stage_report.tcl flow/gds_pins.py
+SPARE_SCRIPTS        = flow/spare_cells.tcl flow/regions.tcl flow/core_extent.tcl
 
 # ---------------------------------------------------------------------------
 # Input stamps
@@ -54,7 +55,7 @@ $(FLOW_WORK)/floorplan.inputs: $(FLOW_WORK)/synth.done FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/floorplan.tcl flow/gap_blockages.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_LEFS))
 
 $(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.done FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/cell_padding.tcl)
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/cell_padding.tcl $(SPARE_SCRIPTS))
 
 $(FLOW_WORK)/cts.inputs: $(FLOW_WORK)/place.done FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/3_place.odb $(FUNC_SDC) tools/flow.mk flow/config.mk $(CTS_SCRIPTS))
@@ -113,8 +114,12 @@ $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/floorplan.inputs
 
 place: $(FLOW_WORK)/place.done
 
+# The spare cells are a stage of their own between global placement and
+# repair. It rewrites the global placement's database.
 $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.inputs
-	$(ORFS) do-place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call run_stage,run RUN_SCRIPT=$(abspath flow/spare_cells.tcl) RUN_LOG_NAME_STEM=3_3_spares,3_3_spares,3_3_spares)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.def)
 	touch $@
 
@@ -204,9 +209,11 @@ $(ROUTE_IMAGE): $(FLOW_WORK)/eco.done
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/route_image.tcl > $(FLOW_WORK)/route_image.log 2>&1
 
 # The specification's starting utilization: 54% for rev A, within half a
-# point, and 58% or more for rev B
+# point, and 58% or more for rev B. Once placed, with the spare cells
+# counted, 54% and 58% or more.
 CHECK_UTILIZATION_MIN ?= 53.5
 CHECK_UTILIZATION_MAX ?= 54.5
+CHECK_SPARE_UTILIZATION_MIN ?= 54
 
 check-floorplan: $(FLOW_WORK)/place.done
 	for stage in floorplan place; do \
@@ -215,5 +222,6 @@ check-floorplan: $(FLOW_WORK)/place.done
 	  CHECK_STAGE=$$stage \
 	  CHECK_SETTINGS=flow/config.mk \
 	  CHECK_UTILIZATION_MIN=$(CHECK_UTILIZATION_MIN) CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX) \
+	  CHECK_SPARE_UTILIZATION_MIN=$(CHECK_SPARE_UTILIZATION_MIN) \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl || exit 1; \
 	done

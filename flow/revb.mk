@@ -14,7 +14,7 @@ REVB_WORK  ?= build/revb/seabreeze_tmo
 # rebuilds no logic and swaps no pins. Rev B's ECO stage reads parasitics
 # that its own sign-off configuration extracts.
 REVB_CONFIG   = signoff/seabreeze_tmo_revb.toml
-REVB_SETTINGS = FLOW_WORK=$(REVB_WORK) SKIP_PIN_SWAP=1 ECO_CONFIG=$(REVB_CONFIG) \
+REVB_SETTINGS = FLOW_WORK=$(REVB_WORK) SKIP_PIN_SWAP=1 ECO_CONFIG=$(REVB_CONFIG) SPARE_REGION_LIMIT=63 \
   ECO_SIGNOFF=$(BUILD)/signoff/revb_final_parasitics
 
 # Stamps of the stages that rev B does not run
@@ -54,13 +54,19 @@ revb-final: $(REVB_WORK)/floorplan.done
 # ---------------------------------------------------------------------------
 # The floorplan check holds rev B to 58% or more, the region check to 63%,
 # and the pin comparison reads both revisions' final DEFs.
-.PHONY: revb-check-floorplan revb-check-regions revb-compare-pins revb-sram-slew revb-cut-analysis revb-signoff-run
+.PHONY: revb-check-floorplan revb-check-regions revb-compare-pins revb-sram-slew revb-cut-analysis revb-signoff-run \
+  revb-spare-coverage
 
 revb-check-floorplan:
-	$(MAKE) --no-print-directory $(REVB_SETTINGS) check-floorplan CHECK_UTILIZATION_MIN=58 CHECK_UTILIZATION_MAX=100 $(REVB_KEPT)
+	$(MAKE) --no-print-directory $(REVB_SETTINGS) check-floorplan CHECK_UTILIZATION_MIN=58 CHECK_UTILIZATION_MAX=100 CHECK_SPARE_UTILIZATION_MIN=58 $(REVB_KEPT)
 
 revb-check-regions:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) check-regions REGION_LIMIT=63 $(REVB_KEPT)
+
+# Rev B must hold every spare cell of rev A's list.
+revb-spare-coverage:
+	$(MAKE) --no-print-directory $(REVB_SETTINGS) spare-coverage REGION_LIMIT=63 SPARE_DIR=$(CHECKS_DIR)/spares_revb \
+	  SPARE_LIST=$(REVA_WORK)/results/spare_cells.txt $(REVB_KEPT)
 
 revb-compare-pins:
 	$(MAKE) --no-print-directory compare-pins REVB_DEF=$(REVB_WORK)/results/$(FINAL_STAGE).def
