@@ -21,7 +21,6 @@ set small_width  479.78
 set small_height 397.50
 
 # Spacing between macros
-set min_gap      60.0
 set back_to_back 14.0
 set min_channel  60.0
 
@@ -56,8 +55,10 @@ if {[llength [$block getRows]] == 0} {
   }
   set core_area [expr {$macro_area + $cell_area / $target_utilization}]
 
-  # Rev B is 2.5% narrower and must still hold three wide SRAMs side by side
-  # with two 60 um gaps, so no core can be narrower than 2224.9 um.
+  # Rev B is 2.5% narrower and must still hold the three wide SRAMs of a
+  # macro row side by side. In the spine arrangement only the SRAMs' side
+  # pins face the column gaps, so the narrowest gap is FLOORPLAN_MIN_GAP
+  # (20 um), and no core can be narrower than 2142.9 um.
   set min_gap   $::env(FLOORPLAN_MIN_GAP)
   set min_width [expr {(3 * $wide_width + 2 * $min_gap) / 0.975}]
   set width  [expr {max(sqrt($core_area * $aspect_ratio), $min_width)}]

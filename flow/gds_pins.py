@@ -25,5 +25,8 @@ for name, number in metal_layers.items():
         top.shapes(drawing_layer).insert(shape)
         copied += 1
 
-layout.write(out_gds)
+# No write time in the headers, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_gds, options)
 print(f"Copied {copied} pin shapes of {top.name} to datatype {drawing_datatype}.")

@@ -2,7 +2,7 @@
 # views_sdc.tcl : stand-alone SDC of one mode
 # ---------------------------------------------------------------------------
 # Run in sta with VIEWS_NETLIST, VIEWS_LIBS, VIEWS_SPEF, VIEWS_CORNER,
-# VIEWS_MODE_SDC (the project's SDC), VIEWS_ORIGIN (commit and stage),
+# VIEWS_MODE_SDC (the project's SDC), VIEWS_ORIGIN (stage and revision),
 # VIEWS_SDC_OUT and VIEWS_FIGURES_OUT.
 
 foreach lib $::env(VIEWS_LIBS) {
