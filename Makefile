@@ -15,6 +15,7 @@ include flow/cut.mk
 include flow/revision_checks.mk
 include flow/views.mk
 include flow/revb.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk

@@ -178,9 +178,60 @@ For rev B the command is ``make views VIEWS_REVISION=revb
 VIEWS_WORK=build/revb/seabreeze_tmo
 VIEWS_SPEF_DIR=build/signoff/seabreeze_tmo_revb/parasitics``.
 
-===============================
-9 Differences between revisions
-===============================
+==================
+9 Hand-off package
+==================
+
+``make handoff`` gathers the deliverables of each revision into
+``build/handoff/reva/`` and ``build/handoff/revb/``. It builds the views of
+section 8 where they are out of date and reads the routed databases and
+sign-off parasitics in the work area, so ``make final``, ``make
+revb-final`` and both sign-off runs must come first. Each package is
+gathered afresh and ends with a file ``MANIFEST``, which lists every other
+file with its size in bytes and its SHA-256 sum. The header of the manifest
+names the commit that built the package.
+
+The folders of a package are listed below.
+
+=========== =================================================================
+Folder      Contents
+=========== =================================================================
+layout      the routed database of stage 7_eco in the router's own format,
+            the same layout as DEF for other tools, and the GDS
+views       the abstract LEF, both netlists, Liberty and SPEF at
+            ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of the
+            func and shift modes
+floorplan   the floorplan, gap blockage and power grid scripts, the flow
+            settings, the die and core size that the floorplan wrote, the
+            pin table of the routed DEF (``seabreeze_tmo.pins.txt``) and,
+            for rev B, its own floorplan script
+runs        the run records
+=========== =================================================================
+
+The manifests of a release are committed as
+``doc/handoff/release_N/seabreeze_tmo_reva.manifest`` and
+``seabreeze_tmo_revb.manifest``. ``make handoff-record HANDOFF_RELEASE=N``
+copies them from the packages, and their first line says that they are
+generated. A package, received or rebuilt, is checked against them with
+``make handoff-check HANDOFF_RELEASE=N HANDOFF_DIR=FOLDER``, where
+``FOLDER`` holds ``reva`` and ``revb``. The check names every file that is
+missing, not listed, or different in size or SHA-256, and it ends with
+``HANDOFF PASS`` or ``HANDOFF FAIL``. ``make handoff-check-bad`` shows it
+failing on a copy of rev A's package in which one byte of the ff Liberty
+view is altered.
+
+Two packages made from the layouts and parasitics of release 1.0, each in a
+build folder of its own with its own views, agreed in every file. Their
+abstract, netlists and Liberty views were also equal to those that ``make
+views`` had built for that release. The SPEF carries the time of the
+extraction in its ``*DATE`` line, so a package whose SPEF was extracted
+again fails the check on the SPEF files even when the layout is unchanged.
+The GDS is written without time stamps from release 1.1 on. Release 1.0's
+GDS held the write time in the header of the library and of every cell.
+
+================================
+10 Differences between revisions
+================================
 
 The differences are listed below. Everything else, the ports, clocks,
 resets, budgets, supplies, scan chains and the logic, is the same.

@@ -35,8 +35,11 @@ VIEW_CHECKS = lef.log \
               $(foreach mode,$(VIEWS_MODES),sdc_$(mode).log) \
               $(foreach corner,$(VIEWS_CORNERS),liberty_$(corner).log)
 
+# The written SDC names neither the commit nor the work folder, so that a
+# rebuild from a later checkout gives the same bytes as the released
+# package. The manifests name the commit.
 VIEWS_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo ' with local changes')
-VIEWS_ORIGIN = stage $(VIEWS_STAGE) of $(VIEWS_WORK) at commit $(VIEWS_COMMIT)
+VIEWS_ORIGIN = stage $(VIEWS_STAGE) of revision $(VIEWS_REVISION)
 
 VIEWS_STA      = sta -no_init -no_splash -threads 1 -exit
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
