@@ -121,12 +121,14 @@ utl::info FLW 801 "Scan port buffers: [llength $port_buffers] added, $port_moved
 # Synthesis leaves one tie cell for each constant, and repair leaves constant
 # nets alone, so such a net can span the die with a slew far over the limit.
 # Every load then gets a tie cell of its own at its place. The SRAM port 1
-# ties of the floorplan keep their nets.
+# ties of the floorplan and the ties of the spare cells, which rev B
+# brings from rev A, keep their nets.
 set block      [ord::get_db_block]
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set shared_ties {}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $tie_master && ![string match *u_port1_tie [$inst getName]]} {
+  if {[$inst getMaster] eq $tie_master && ![string match *u_port1_tie [$inst getName]] &&
+      ![regexp {^spare_g\d+_} [$inst getName]]} {
     lappend shared_ties $inst
   }
 }
