@@ -57,7 +57,7 @@ routed-sram-slew:
 	$(MAKE) --no-print-directory sram-slew sram-slew-bad SLEW_PARASITICS=$(BUILD)/signoff/routed/parasitics
 
 test:
-	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad \
+	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad sync-depth sync-depth-bad \
 	  place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early \
 	  final spare-coverage spare-coverage-bad routed routed-sram-slew cut-analysis cut-analysis-bad \
 	  compare-pins-selftest compare-pins-bad revb-final revb-compare-pins revb-spare-coverage \

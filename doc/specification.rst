@@ -518,6 +518,53 @@ is bounded by a maximum delay of one core period with clock latency ignored,
 and its hold check is cut. The reset and flush signals of section 10 cross in
 the same way.
 
+9.4 Synchronizers
+-----------------
+
+Every control signal that crosses between the clocks, and the release of
+every internal reset, passes through a synchronizer of two flops on the
+receiving clock. The FIFO words are the only data that cross, and they are
+read under a synchronized pointer (section 9.3). The depth is a metastability
+requirement. The first flop can go metastable when its input changes near an
+edge, and the second gives it one full period of its clock to settle before
+any logic reads it. No synchronizer may have fewer than two flops, and the
+handshakes and reset lengths of section 10 count exactly two.
+
+In RTL simulation a change at the input of a synchronizer appears at its
+output at the second rising edge of its clock after the change, never earlier
+or later. In silicon a change close to an edge can be taken one edge later. A
+reset synchronizer asserts its output as soon as its input falls, and delays
+only the release. The synchronizers are listed below. Each is an instance of
+``tmo_sync`` or ``tmo_reset_sync``, whose two flops are named
+``sync_stage1_q`` and ``sync_stage2_q`` for each bit.
+
+========================================= ================== ==== ===== =========== =================== =====================================
+Instance                                  Wrapper            Bits Flops Clock       Flops reset by      Carries
+========================================= ================== ==== ===== =========== =================== =====================================
+``u_reset_ctrl.u_stream_reset_sync``      ``tmo_reset_sync``    1     2 s_axis_aclk ``s_axis_aresetn``  release of the stream reset
+                                                                                                        (``stream_reset_n``)
+``u_reset_ctrl.u_stream_active_sync``     ``tmo_sync``          1     2 s_axis_aclk none                ``s_axis_aresetn`` as data, which
+                                                                                                        gates FIFO writes (``stream_active``)
+``u_reset_ctrl.u_core_active_sync``       ``tmo_sync``          1     2 s_axis_aclk none                ``core_rst_n`` into the stream domain
+``u_reset_ctrl.u_quiet_sync``             ``tmo_sync``          1     2 core_clk    none                quiet flag to the core
+``u_reset_ctrl.u_quiet_echo_sync``        ``tmo_sync``          1     2 s_axis_aclk none                quiet flag back to the stream side
+``u_reset_ctrl.u_core_reset_sync``        ``tmo_reset_sync``    1     2 core_clk    core reset request  release of the internal core reset
+                                                                                                        (``core_reset_n``)
+``u_reset_ctrl.u_core_reset_stream_sync`` ``tmo_reset_sync``    1     2 s_axis_aclk internal core reset stream copy of the internal core
+                                                                                                        reset (``core_reset_stream_n``)
+``u_input_fifo.u_read_pointer_sync``      ``tmo_sync``          5    10 s_axis_aclk stream copy of the  read pointer, Gray code
+                                                                                    core reset
+``u_input_fifo.u_flush_ack_sync``         ``tmo_sync``          1     2 s_axis_aclk stream copy of the  flush acknowledge
+                                                                                    core reset
+``u_input_fifo.u_write_pointer_sync``     ``tmo_sync``          5    10 core_clk    internal core reset write pointer, Gray code
+``u_input_fifo.u_flush_request_sync``     ``tmo_sync``          1     2 core_clk    internal core reset flush request
+========================================= ================== ==== ===== =========== =================== =====================================
+
+The synchronizers hold 38 flops in all. The two staging registers of the
+accept flag (section 10.1) also give a flag that a stream reset leaves
+metastable one stream period to settle, but they are not a synchronizer,
+because their input comes from their own clock domain.
+
 =========
 10 Resets
 =========
@@ -715,7 +762,9 @@ west and east and 16.32 um on the north and south (2175.34 x 1980.16 um,
 4,307,521 um2). The margin holds no rows and gives routing access to the port
 1 tie-off pins and the north pins. Utilization is 54.2% at the floorplan. The
 floorplan script computes these figures from the synthesized netlist on
-every run (``flow/floorplan.tcl``).
+every run (``flow/floorplan.tcl``). The spare cells of section 14 are added
+after global placement and count in the starting utilization, which is
+54.82% on the placed layout of rev A and 59.47% on that of rev B (run 16).
 
 Rev B takes 55.2 um off the east edge, 2.5% of the die width rounded up to a
 whole pair of sites so that the new edge stays on the met2 and met4 track
@@ -784,13 +833,14 @@ are left to the macro pins and the wires that pass.
 The SRAM read data leaves the macro after the falling edge of the clock, so
 the path from ``dout0`` to its register has half a period, 4.72 ns less 0.3
 ns of uncertainty. The macro's typical view gives the read delay, and its
-figures at the slow corner are estimates (section 14).
+figures at the slow corner are estimates (section 15).
 
 12.3 Region budget
 ------------------
 
 Each region is budgeted as the area of the cells placed in it over its free
-area, and no region may start above 60% in rev A or 63% in rev B. The regions
+area, and no region may start above 60% in rev A or 63% in rev B. The cells
+counted are those of the synthesized netlist and the spare cells. The regions
 are the west column, the centre column and the east column, each split at
 the core's half height. The side columns' free area is their channels. The
 first budget, from the run 10 trials, is given below.
@@ -859,18 +909,112 @@ constraints are read again and timing is repaired against the built tree.
 ``s_axis_aclk`` has a small separate tree at the west end of C1. The
 figures of the built trees are in the run records.
 
+==============
+14 Spare cells
+==============
+
+14.1 Purpose and mix
+--------------------
+
+Both revisions carry groups of spare cells, so that a late functional fix
+can be made in the metal and via layers alone, with the base layers as they
+were released. The mix of a group serves the usual kinds of late fix: a
+missing or inverted term of a condition, an extra select, a compare or
+parity bit, a buffer for a new long net, and a register stage. It is chosen
+before any change is known and is the same in every group.
+
+Each group holds the cells listed below.
+
+================================= ====== ========= ==========================================
+Cell                              Count  Area um2  Serves
+================================= ====== ========= ==========================================
+``sky130_fd_sc_hd__nand2_1``          2      7.51  any logic function, with the inverters
+``sky130_fd_sc_hd__nor2_1``           2      7.51  any logic function, with the inverters
+``sky130_fd_sc_hd__inv_2``            2      7.51  an inverted term or enable
+``sky130_fd_sc_hd__a21oi_1``          1      5.00  an AND-OR term added to a condition
+``sky130_fd_sc_hd__o21ai_1``          1      5.00  an OR-AND qualifier on a condition
+``sky130_fd_sc_hd__mux2_1``           1     11.26  an extra select or a held value
+``sky130_fd_sc_hd__xor2_1``           1      8.76  a compare, parity or polarity bit
+``sky130_fd_sc_hd__buf_2``            1      5.00  a buffer on a new or longer net
+``sky130_fd_sc_hd__sdfrtp_1``         2     62.56  a register stage with reset, as the
+                                                   design's reset flops
+``sky130_fd_sc_hd__conb_1``           4     15.01  ties, at most eight inputs each
+================================= ====== ========= ==========================================
+
+A group holds 11 gates and 2 flops in 135.1 um2. Every input is tied low
+through the group's own tie cells, and every output is left open. The flops
+are therefore held in reset with their clock low, so that a netlist
+simulation reads 0 on their outputs. The gates and ties are marked
+dont_touch so that repair neither sizes nor removes them. The flops are
+left free, because the clock tree builder stops on a dont_touch flop, and
+they are outside the scan chains. Every spare cell is named
+``spare_g<group>_<cell>_<index>`` (for example ``spare_g017_nand2_1``), and
+the tie nets ``spare_g<group>_tie_<index>_lo``.
+
+A fix of about 50 gates and 4 flops in one unit uses five groups: the
+gates of five groups, 55 in all, and the flops of two. A two-input function
+that the mix lacks, such as an AND, takes two cells. The fifth nearest group
+of a logic cell lies 137 to 198 um from it on average, by region (rev A, run
+16 of the run records), so such a fix stays within about 200 um of its unit.
+
+14.2 Placement
+--------------
+
+The spares are added by a stage of their own between global placement and
+repair (``flow/spare_cells.tcl``). Each region of section 12.3 is cut into
+tiles of at most 170 x 170 um. A tile that holds 40 logic cells or more gets
+one group, at the logic cell nearest the centroid of the tile's logic, so no
+group lands on a macro. Logic that is still more than 150 um from every
+group, such as a port buffer at the die edge, gets a group at the centroid
+of the uncovered cells around it. A region takes only as many groups as its
+budget leaves room for (60% in rev A, 63% in rev B), and the tiles with the
+most logic keep theirs. Legalization then finds the cells' sites.
+
+Rev B keeps rev A's spare instances. Its own spare stage finds them, works
+out the targets by the same rule on rev B's placement, and moves the groups
+there. A region of rev B whose budget leaves no room holds fewer groups, and
+the surplus groups double up in the regions with the most logic.
+
+The spare area counts in the region budgets of section 12.3 and in the
+starting utilization of section 12.1. The project's spare coverage check
+reads each revision's final layout. It fails if a listed spare is missing,
+if an input is not driven by a tie cell or an output drives a load, and if a
+logic cell lies more than 150 um from the nearest group, in a straight line
+between centres, unless its region's budget has no room for one more group.
+
+Both revisions hold 83 groups, 1,411 cells and 11,213 um2, which is 1.65% of
+rev A's 679,941 um2 of standard cells. Rev B's centre upper region stood at
+62.72% before the spares and had room for 6 of the 18 groups that its tiles
+ask for, so its logic lies up to 268 um from the nearest group. The other
+groups moved to the centre lower region, which holds 33. The groups and
+their coverage on the final layouts of run 16 are listed below.
+
+============ ======== ========== ========= ======== ========== =========
+Region       Groups A Worst A um Mean A um Groups B Worst B um Mean B um
+============ ======== ========== ========= ======== ========== =========
+west upper         10       79.4      39.5       10       82.5      39.4
+west lower         12       82.5      38.5       11       83.6      37.2
+centre upper       20      114.0      52.1        6      268.0     100.0
+centre lower       19      114.1      54.6       33      111.7      51.2
+east upper         12       84.3      36.9       12       90.6      38.5
+east lower         10       85.8      38.9       11       87.3      37.2
+============ ======== ========== ========= ======== ========== =========
+
+A fix in rev B's centre upper region reaches its five nearest groups within
+about 300 um, against about 200 um elsewhere.
+
 ===============
-14 Verification
+15 Verification
 ===============
 
-14.1 Reference model
+15.1 Reference model
 --------------------
 
 The reference model implements sections 4 to 8 bit for bit and produces the
 expected output frames and adaptation state. It is written before the RTL,
 and the testbench compares the block against it.
 
-14.2 Testbench
+15.2 Testbench
 --------------
 
 The self-checking top-level testbench (``tb/seabreeze_tmo_tb.sv``) is written
@@ -906,7 +1050,7 @@ last output transfer of the second frame and must reach 148.4 Mpixel/s. RTL
 assertions check that no state word is written before its last read in a
 frame and that no internal queue overflows.
 
-14.3 Other checks
+15.3 Other checks
 -----------------
 
 The project's own checks are a latency test that counts core cycles from the
@@ -924,7 +1068,7 @@ coverage is collected from RTL freeze on. The last netlist of the flow is to
 be proven equal to the RTL, and the sign-off command checks timing,
 crossings, the power grid, DRC and LVS.
 
-14.4 Status
+15.4 Status
 -----------
 
 RTL freeze is declared at commit be1cbd2. The last two RTL changes before it

@@ -12,7 +12,7 @@ MUTANT_SCRIPTS   := tests/mutants
 
 MUTANT_PROOFS = reduce3_end_pending reduce3_hs_odd reduce2_hs_odd pyramid_bin_read_grant pyramid_read_last_b
 
-.PHONY: mutant-proofs mutant-proofs-bad
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proof-expand-bad
 
 # ---------------------------------------------------------------------------
 # Scopes
@@ -49,6 +49,17 @@ pyramid_read_last_b_units  = tmo_pyramid
 pyramid_read_last_b_boxes  = tmo_reduce tmo_binning tmo_sram_512x32
 pyramid_read_last_b_engine = pdr
 
+# The expand proof checks one assertion on the original alone. The mutant
+# ties enough5 to 1, which reaches only the ready register, and that
+# register's next value differs from the original's only where the
+# assertion fails.
+EXPAND_UNITS = tmo_expand tmo_expand_grid
+
+expand_enough5_patch  = expand_enough5
+expand_enough5_script = expand_enough5.ys
+expand_enough5_units  = $(EXPAND_UNITS)
+expand_enough5_engine = pdr
+
 # The failing demonstrations give each scope a mutant that the bench
 # catches. The reduce stage's needs ten cycles to show, so it is searched
 # by deeper BMC alone.
@@ -68,6 +79,13 @@ bad_tree_low_patch  = bad_tree_low
 bad_tree_low_script = reduce2_hs_odd.ys
 bad_tree_low_units  = $(REDUCE_UNITS)
 bad_tree_low_engine = search
+
+# The expand scope gets a copy whose level 5 column queue holds two
+# columns, so level 5 falls behind level 4.
+bad_grid5_room_patch  = bad_grid5_room
+bad_grid5_room_script = expand_enough5_bad.ys
+bad_grid5_room_units  = $(EXPAND_UNITS)
+bad_grid5_room_engine = pdr
 
 # ---------------------------------------------------------------------------
 # Engines
@@ -137,3 +155,8 @@ mutant-proofs-bad:
 	$(call mutant_proof,bad_read_grant_b,1)
 	$(call mutant_proof,bad_write_request,1)
 	$(call mutant_proof,bad_tree_low,1)
+
+# The expand scope on the copy with the short level 5 queue must give a
+# counterexample. It stays out of CI, like the proof of the original.
+mutant-proof-expand-bad:
+	$(call mutant_proof,bad_grid5_room,1)
