@@ -27,7 +27,7 @@ SRAM_LEFS    = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts global-route route final place-image route-image check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route final place-image route-image spare-image check-floorplan FORCE
 
 # ---------------------------------------------------------------------------
 # Hook scripts by stage
@@ -207,6 +207,14 @@ $(ROUTE_IMAGE): $(FLOW_WORK)/eco.done
 	  'save_image -width 640 $(foreach hidden,Nets/Power Nets/Ground,-display_option {$(hidden) false}) $@' \
 	  > $(FLOW_WORK)/route_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/route_image.tcl > $(FLOW_WORK)/route_image.log 2>&1
+
+# The spare cells in red over the placed logic, on the final layout
+SPARE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_spares.png
+
+spare-image: $(SPARE_IMAGE)
+
+$(SPARE_IMAGE): $(FLOW_WORK)/eco.done flow/spare_map.py
+	python3 flow/spare_map.py $(FLOW_RESULTS)/$(FINAL_STAGE).def $@ 640
 
 # The specification's starting utilization: 54% for rev A, within half a
 # point, and 58% or more for rev B. Once placed, with the spare cells

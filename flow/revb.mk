@@ -82,6 +82,10 @@ revb-signoff-run: revb-final
 
 # Rev B keeps rev A's chains, whose list the stitch wrote beside rev A's
 # netlist.
+.PHONY: revb-spare-image revb-route-image
+revb-spare-image revb-route-image: revb-%:
+	$(MAKE) --no-print-directory $(REVB_SETTINGS) $* $(REVB_KEPT)
+
 .PHONY: revb-scan-sim
 revb-scan-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(REVB_WORK)/results/$(FINAL_STAGE).v \
