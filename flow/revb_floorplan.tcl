@@ -39,21 +39,36 @@ utl::info FLW 601 [format "Rev B strip %.2f um (%.2f%% of %.2f um)." $strip [exp
 # ---------------------------------------------------------------------------
 # Layout cleared
 # ---------------------------------------------------------------------------
-# Fill and taps go, and so do the clock tree's buffers: the tree is built
-# again for the new places, and the netlist keeps every other cell.
+# Fill, taps and antenna diodes go, and so do the clock tree's buffers: the
+# tree is built again for the new places, and the netlist keeps every other
+# cell. Rev A's diodes on the clock nets and its clock gates, which repair
+# had sized up, made the tree builder use clkbuf cells alone, and rev B's
+# tree came out 1.5 ns later than rev A's. The gates therefore go back to
+# their synthesized size, and routing and repair add and size diodes and
+# gates again for the new tree.
 set tree_buffers {}
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_1]
+set removed_diodes 0
+set resized_gates  0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
   set name [$inst getName]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|TAP)_} $name]} {
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [regexp {^(FILLER|TAP)_} $name]} {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      incr removed_diodes
+    }
     odb::dbInst_destroy $inst
   } elseif {[regexp {^clk(buf|load|inv)_} $name]} {
     lappend tree_buffers $inst
+  } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [$master getName]] && $master ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized_gates
   }
 }
+utl::info FLW 609 "Antenna diodes removed: $removed_diodes. Clock gates back to sdlclkp_1: $resized_gates."
 
 set removed 0
 foreach buffer $tree_buffers {
