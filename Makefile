@@ -66,13 +66,25 @@ test:
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
 # ---------------------------------------------------------------------------
-# Both revisions, each by the sign-off command and the own checks
+# Both revisions, each by the sign-off command and the own checks. The
+# sign-off runs write their figures to runs/signoff.csv, which a release
+# run then compares with.
 signoff:
 	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report \
 	  cut-analysis sram-slew spare-coverage revb-final revb-signoff-run revb-check-floorplan revb-check-regions \
 	  revb-compare-pins revb-sram-slew revb-cut-analysis revb-scan-sim revb-spare-coverage
 
 signoff-run: $(FLOW_WORK)/eco.done
-	$(SIGNOFF) -j 8
+	$(SIGNOFF) -j 8 --record
 
-.PHONY: function bench early routed routed-sram-slew test signoff signoff-run
+# The release bars on both revisions, after make signoff
+release:
+	scripts/run_tests.sh release-reva release-revb
+
+release-reva: $(FLOW_WORK)/eco.done
+	$(SIGNOFF) --release -j 8 --out $(BUILD)/signoff/release_reva
+
+release-revb:
+	signoff run $(REVB_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_revb
+
+.PHONY: function bench early routed routed-sram-slew test signoff signoff-run release release-reva release-revb

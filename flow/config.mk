@@ -92,6 +92,11 @@ export SPARE_REACH        ?= 150
 export SPARE_MIN_CELLS    ?= 40
 export SPARE_REGION_LIMIT ?= 60
 
+# Legalization moves cells across region edges after the spare stage. It
+# added 0.09 points to rev B's centre upper region, so a region is filled
+# with spares only up to 0.25 points below its budget.
+export SPARE_REGION_MARGIN ?= 0.25
+
 # The chains are stitched by location once global placement has put the
 # flops in their places, ahead of repair and legalization.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_finish.tcl

@@ -78,7 +78,7 @@ revb-cut-analysis:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) cut-analysis CUT_NAME=revb $(REVB_KEPT)
 
 revb-signoff-run: revb-final
-	signoff run $(REVB_CONFIG) -j 8
+	signoff run $(REVB_CONFIG) -j 8 --record
 
 # Rev B keeps rev A's chains, whose list the stitch wrote beside rev A's
 # netlist.

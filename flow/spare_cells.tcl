@@ -15,6 +15,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set pitch     $::env(SPARE_PITCH)
 set reach     $::env(SPARE_REACH)
 set limit     $::env(SPARE_REGION_LIMIT)
+set margin    $::env(SPARE_REGION_MARGIN)
 set min_cells $::env(SPARE_MIN_CELLS)
 
 # ---------------------------------------------------------------------------
@@ -201,17 +202,17 @@ for {set added 0} {$added < 200} {incr added} {
 # ---------------------------------------------------------------------------
 # Region budgets
 # ---------------------------------------------------------------------------
-# A region takes only as many groups as its budget leaves room for. The
-# tiles with the most logic keep theirs.
+# A region takes only as many groups as its budget, less the margin, leaves
+# room for. The tiles with the most logic keep theirs.
 set kept {}
 dict for {region bounds} $regions {
-  set room [expr {$limit / 100.0 * [dict get $free_area $region] - [dict get $budget_area $region]}]
+  set room [expr {($limit - $margin) / 100.0 * [dict get $free_area $region] - [dict get $budget_area $region]}]
   set capacity [expr {max(0, int(floor($room / $group_area)))}]
   dict set capacity_of $region $capacity
   set own [lsort -integer -decreasing -index 3 [lmap target $targets { expr {[lindex $target 2] eq $region ? $target : [continue]} }]]
   if {[llength $own] > $capacity} {
-    utl::warn FLW 903 [format "Spare cells: region %s has room for %d of its %d groups under %.1f%%." \
-      $region $capacity [llength $own] $limit]
+    utl::warn FLW 903 [format "Spare cells: region %s has room for %d of its %d groups under %.2f%%." \
+      $region $capacity [llength $own] [expr {$limit - $margin}]]
   }
   lappend kept {*}[lrange $own 0 [expr {$capacity - 1}]]
   dict set capacity_of $region [expr {$capacity - min($capacity, [llength $own])}]
