@@ -316,3 +316,115 @@ A review of the work that had landed by run 8 found the cases listed below.
      - ``make eco-bad``, which plants slew, capacitance, setup and detour
        targets and fails unless the stage finds and repairs exactly those,
        and ``make final``, which runs the stage.
+
+5 Review of release 1.0
+=======================
+
+A review of release 1.0, before the spare cells were added, found the cases
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Rev B's clock tree was 1.5 ns longer than rev A's at ss (5.13 against
+       3.63 ns) with the same netlist, so the chip's tree had to be balanced
+       again for rev B.
+     - medium
+     - A fault of the rev B build: its floorplan script kept rev A's antenna
+       diodes (two on ``core_clk``) and rev A's resized clock gates, and the
+       tree builder then kept rev B's tree to the clkbuf family, 25% slower.
+       The script now removes the diodes and returns the gates to
+       ``sdlclkp_1`` before the tree; routing and repair add and size them
+       again. The release build's rev B tree is 3.94 ns against rev A's 3.53
+       ns. The remaining 0.41 ns is over the 0.3 ns asked for and stays
+       open: the tree builder's latency moved by up to 1 ns with the
+       placement in both revisions in the trials.
+     - Run record 18, section "Clock trees" (trees, trials on five
+       placements), run 20 for the latencies; integration notes, section 3,
+       give each revision's latency. Listed as open in the README.
+   * - R3-2
+     - The records of the closing runs held no worst paths, so nothing said
+       what limited the slack or what to try next.
+     - low
+     - Run record 18 lists the three worst setup paths at ss in each mode and
+       the three worst hold paths at ff of both revisions, with the stage
+       that takes the most delay, what limits each and the next step. The
+       lists are read from the sign-off reports by ``flow/worst_paths.py``.
+     - Run record 18, section "Worst paths".
+   * - R3-3
+     - The README and the integration notes said the eleven SRAMs take 119.5
+       mW "each counted at 8 mW", but eleven macros at 8 mW are 88 mW.
+     - low
+     - Sign-off adds the 8 mW of the limits to each SRAM's power from its
+       typical view (2.95 or 2.04 mW), and the IR analysis uses the same sum.
+       The README, the integration notes (section 5) and run record 18 now
+       give each part and its report.
+     - Run record 18, section "Power and IR".
+   * - R3-4
+     - The first stage of the stream copy of the core reset stuck at 1 turns
+       a two-flop synchronizer into one flop and survives the testbench.
+       Three other survivors (``expand_enough5``, ``reduce4_word6``,
+       ``st2_select``) had no proof in 60 s.
+     - medium
+     - The specification, section 9.4, lists all eleven synchronizers with
+       their depth as a requirement, and a testbench at the synchronizer's
+       level kills the mutant. With 1800 s the equivalence checker gave no
+       answer on ``expand_enough5`` and ``reduce4_word6`` and found
+       ``st2_select`` different at a chip-select pin of ``u_st2``. Both of
+       the last change SRAM pins by construction, which the checker
+       compares. A proof of the expand's ready check with the open tools
+       stayed undecided. These three stay open.
+     - ``make sync-depth`` and ``make sync-depth-bad`` in ``make test``
+       (100 of 100 releases one edge early with the mutant), run record 17,
+       ``make mutant-proof-expand_enough5`` and
+       ``make mutant-proof-expand-bad``. Listed as open in the README.
+   * - R3-5
+     - The floorplan script still said that rev B needs two 60 um gaps and
+       that no core can be narrower than 2224.9 um, and set a ``min_gap`` of
+       60 that the settings replaced with 20.
+     - low
+     - The stale setting is gone, and the comments give the spine
+       floorplan's bound of 2142.9 um with 20 um gaps. The repair margin's
+       comment no longer speaks of 60 um gaps.
+     - ``flow/floorplan.tcl``, ``flow/config.mk``. The floorplan and the
+       layouts of run 16 are unchanged by it.
+   * - R3-6
+     - The hand-off was not a package, and nothing that landed let the
+       receiving team check that what they rebuilt was what was signed off.
+     - medium
+     - ``make handoff`` gathers each revision's routed database, DEF, GDS,
+       LEF, Liberty and SPEF at three corners, netlists, SDC per mode, pin
+       table, floorplan scripts and run records with a manifest of sizes and
+       SHA-256 sums. The manifests of release 1.1 are committed in
+       ``doc/handoff/release_1.1``, and ``make handoff-check`` checks a
+       package against them. The GDS is now written without time stamps.
+     - ``make handoff-check`` and ``make handoff-check-bad`` (one altered
+       byte), integration notes, section 9.
+   * - R3-7
+     - ``make signoff`` on a clean clone passed in 56 minutes, while the
+       README and run record 15 said it had not been run and the closing
+       note put it at 2.5 hours.
+     - low
+     - ``make signoff`` was run on a clean clone of commit 2be5327: SIGNOFF
+       PASS for both revisions and ``20 passed, 0 failed`` in 85 minutes on
+       15 cores.
+     - Run 20 in run record 18, README.
+   * - R3-8
+     - Sign-off's ``rtl`` check notes that 771 to 1,058 of its 36,867 compare
+       points rest on random cycles, while the README counted the routed
+       netlist's equivalence with the RTL as closed on the project's proof.
+     - medium
+     - Run record 18 says which tool proved what and quotes the note. The
+       equivalence checker proves the routed netlist equal to the RTL at
+       every output, SRAM input and clock gate with no point left open, but
+       pairs no registers, so neither tool proves the 1,058 registers one by
+       one. The README says so.
+     - ``make equiv-layout`` in ``make test``, run record 18, section
+       "Equivalence".

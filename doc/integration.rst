@@ -80,13 +80,15 @@ Port                Function                         Requirement
 =================== ================================ ===================================
 
 Both trees are built inside the block. At ss_100C_1v60 the core clock
-reaches its registers 3.63 ns after the port in rev A and 5.13 ns in rev B,
-whose tree was built again for its new placement. The port budgets below are
-referred to the clock at the registers, so the chip's clock tree must
-deliver ``core_clk`` to the block's pin that much earlier than to the
-encoder's registers, or the encoder must take the difference from its own
-budget. The chip's tree therefore differs between the revisions. The
-latency of each corner is in each revision's Liberty views.
+reaches its registers 3.53 ns after the port in rev A and 3.94 ns in rev B,
+whose tree was built again for its new placement (release 1.1, run record
+18). The port budgets below are referred to the clock at the registers, so
+the chip's clock tree must deliver ``core_clk`` to the block's pin that much
+earlier than to the encoder's registers, or the encoder must take the
+difference from its own budget. The two revisions differ by 0.41 ns, and
+the tree builder's latency moves with the placement, so the chip's tree is
+balanced again for each revision and release. The latency of each corner
+is in each revision's Liberty views.
 
 ==============
 4 Port budgets
@@ -121,12 +123,34 @@ west and east ends of the block's horizontal met5 straps, 1.6 um wide at a
 pitch of 27.2 um, so the chip grid joins the block on met5 at both side
 edges. The north and south edges carry no supply pins.
 
-Power at tt_025C_1v80 on the sustained workload is 189.2 mW in rev A and
-191.3 mW in rev B, of which the eleven SRAMs take 119.5 mW, each counted at
-8 mW as the specification asks. The static drop inside the block, fed at its
-pins, is 0.46% of the supply in rev A and 0.51% in rev B (run records 11 and
-14), against the 3% of the specification, which the chip shares between its
-own grid and the block's. These figures rest on the SRAMs' typical views and
+Power at tt_025C_1v80 on the sustained workload of the testbench is
+188.4 mW in rev A and 190.0 mW in rev B (run 20 of the run records). It divides
+as in the table below.
+
+.. table:: Power at tt_025C_1v80 on the workload
+
+   ==============================  ==========  ==========
+   Part                            Rev A       Rev B
+   ==============================  ==========  ==========
+   Standard cells                  68.9 mW     70.5 mW
+   SRAMs, from their views         31.5 mW     31.5 mW
+   SRAMs, 8 mW each added          88.0 mW     88.0 mW
+   Total                           188.4 mW    190.0 mW
+   ==============================  ==========  ==========
+
+The kit's typical SRAM views state only a fixed energy for each clock edge
+and a leakage, so each 512x32 macro takes 2.95 mW and the 256x32 macro
+2.04 mW whatever the workload reads and writes. The specification counts each
+SRAM at 8 mW for the IR analysis, and sign-off adds these 8 mW to each macro
+on top of the power from its view. A chip budget that takes the SRAMs from
+their views alone can use 100.4 mW for rev A and 102.0 mW for rev B.
+
+The static drop is computed with the same instance powers, so each 512x32
+macro draws 10.95 mW (6.1 mA at 1.8 V) and the 256x32 macro 10.04 mW
+(5.6 mA), more than the 8 mW that the specification counts. Fed at the
+block's pins, the drop is 0.45% of the supply in rev A and 0.51% in rev B,
+against the 3% of the specification, which the chip shares between its own
+grid and the block's. These figures rest on the SRAMs' typical views and
 are estimates.
 
 =========================
@@ -244,6 +268,28 @@ East pins               on x = 2175.34 um             on x = 2120.14 um, same he
 East column of SRAMs    x = 1477.06 um                x = 1421.86 um
 Centre column of SRAMs  x = 745.66 um                 x = 718.52 um
 Gaps between columns    47.38 and 48.30 um            20.24 um
-Utilization             54.2%                         59.9%
+Utilization             54.8% with the spares         59.5% with the spares
 Placement, tree, wires  its own                       placed, built and routed again
+Spare groups            83, up to 114 um from logic   the same 83, 8 of them in the
+                                                      centre upper region, up to
+                                                      268 um from logic there
+Clock latency at ss     3.53 ns                       3.94 ns
 ======================= ============================= =============================
+
+The utilization figures are the specification's, on the placed layout.
+
+==============
+11 Spare cells
+==============
+
+Both revisions carry 83 groups of spare cells for a fix in the metal and via
+layers after the base layers are released. Each group holds two NAND2, two
+NOR2, two inverters, an AND-OR-invert, an OR-AND-invert, a 2:1 mux, an XOR,
+a buffer and two reset scan flops, with every input tied low by the group's
+own tie cells and every output open (specification, section 14). The cells
+are named ``spare_g<group>_<cell>_<index>`` and listed with their masters in
+``results/spare_cells.txt`` of rev A's work folder. Rev B holds the same
+instances. The spare flops are outside the scan chains, and their clock
+pins are tied low, so a fix that uses one must join its clock pin to a leaf
+of the tree. A metal-only fix keeps the block's pins and outline, so the
+chip sees only new views.

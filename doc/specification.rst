@@ -764,7 +764,7 @@ west and east and 16.32 um on the north and south (2175.34 x 1980.16 um,
 floorplan script computes these figures from the synthesized netlist on
 every run (``flow/floorplan.tcl``). The spare cells of section 14 are added
 after global placement and count in the starting utilization, which is
-54.82% on the placed layout of rev A and 59.47% on that of rev B (run 16).
+54.82% on the placed layout of rev A and 59.53% on that of rev B (run 16).
 
 Rev B takes 55.2 um off the east edge, 2.5% of the die width rounded up to a
 whole pair of sites so that the new edge stays on the met2 and met4 track
@@ -984,20 +984,22 @@ between centres, unless its region's budget has no room for one more group.
 
 Both revisions hold 83 groups, 1,411 cells and 11,213 um2, which is 1.65% of
 rev A's 679,941 um2 of standard cells. Rev B's centre upper region stood at
-62.72% before the spares and had room for 6 of the 18 groups that its tiles
+62.46% before the spares and had room for 7 of the 18 groups that its tiles
 ask for, so its logic lies up to 268 um from the nearest group. The other
-groups moved to the centre lower region, which holds 33. The groups and
-their coverage on the final layouts of run 16 are listed below.
+groups moved to the centre lower region. The stage fills a region only up
+to 0.25 points below its budget, because legalization then moves cells
+across the region's edges. The groups and their coverage on the final
+layouts of run 16 are listed below, as the coverage check counts them.
 
 ============ ======== ========== ========= ======== ========== =========
 Region       Groups A Worst A um Mean A um Groups B Worst B um Mean B um
 ============ ======== ========== ========= ======== ========== =========
-west upper         10       79.4      39.5       10       82.5      39.4
-west lower         12       82.5      38.5       11       83.6      37.2
-centre upper       20      114.0      52.1        6      268.0     100.0
-centre lower       19      114.1      54.6       33      111.7      51.2
-east upper         12       84.3      36.9       12       90.6      38.5
-east lower         10       85.8      38.9       11       87.3      37.2
+west upper         10       79.4      39.5       10       75.1      39.5
+west lower         12       82.5      38.5       10       82.3      37.1
+centre upper       20      114.0      52.1        8      267.9      95.7
+centre lower       19      114.1      54.6       33      106.1      51.2
+east upper         12       84.3      36.9       11       91.7      37.0
+east lower         10       85.8      38.9       11       91.4      35.8
 ============ ======== ========== ========= ======== ========== =========
 
 A fix in rev B's centre upper region reaches its five nearest groups within
