@@ -1057,9 +1057,11 @@ frame and that no internal queue overflows.
 
 The project's own checks are a latency test that counts core cycles from the
 FIFO read to the output port register, a four-state simulation in which no
-output is unknown after reset, and, on the layout, the floorplan, region
-density and pin checks, the cut analysis, the slew at every SRAM input and
-the pin comparison between the revisions.
+output is unknown after reset, a synchronizer test that checks the depth of
+every synchronizer of section 9.4, and, on the layout, the floorplan, region
+density and pin checks, the cut analysis, the slew at every SRAM input, the
+spare coverage check of section 14 and the pin comparison between the
+revisions.
 
 The SRAM views are typical only and characterized at input slews up to 0.04
 ns. Every SRAM input is designed to a slew of 0.5 ns at ss, which the SRAM
