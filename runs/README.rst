@@ -31,6 +31,14 @@ not reached or the figure was not measured.
    13   e45e256             sign-off, PASS         +0.358           0         +0.082     2,005           0    54.2%          `r11_reva_signoff.rst`_
    14   46c5eb4             rev B sign-off, PASS   +0.210           0         +0.098     3,060           0    59.9%          `r14_revb.rst`_
    15   --                  release, both PASS     +0.358, +0.210   0         --         --              0    --             `r15_release.rst`_
+   16   6aee94b to 2be5327  GDS, spares, A and B   +0.098, --       0         +0.104     2,434, 6,536    0    54.8%, 59.5%   `r16_spare_cells.rst`_
+   17   --                  mutant survivors       --               --        --         --              --   --             `r17_mutant_survivors.rst`_
+   18   6aee94b             sign-off, PASS         +0.099           0         +0.104     2,434           0    54.8%          `r18_release_1_1.rst`_
+   19   9afb0ed             rev B sign-off, PASS   +0.389           0         +0.100     2,671           0    59.5%          `r18_release_1_1.rst`_
+   20   2be5327             make signoff, both     +0.099, +0.288   0         +0.104,    2,434, 6,536    0    54.8%, 59.5%   `r18_release_1_1.rst`_
+                            PASS (clean clone)                                +0.094
+   21   2be5327             release, both PASS     +0.099, +0.288   0         +0.104,    --              0    --             `r18_release_1_1.rst`_
+                                                                              +0.094
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -45,7 +53,10 @@ not reached or the figure was not measured.
 .. _r11_reva_signoff.rst: r11_reva_signoff.rst
 .. _r14_revb.rst: r14_revb.rst
 .. _r15_release.rst: r15_release.rst
+.. _r16_spare_cells.rst: r16_spare_cells.rst
+.. _r17_mutant_survivors.rst: r17_mutant_survivors.rst
+.. _r18_release_1_1.rst: r18_release_1_1.rst
 
 The sign-off checks that need only the sources are recorded in
-``r03_function_checks.rst``. The figures of the last whole sign-off run are
-kept in ``signoff.csv``, which that run wrote with ``--record``.
+``r03_function_checks.rst``. The figures of the last whole sign-off runs are
+kept in ``signoff.csv``, which they wrote with ``--record`` (run 20).
