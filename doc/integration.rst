@@ -252,6 +252,10 @@ extraction in its ``*DATE`` line, so a package whose SPEF was extracted
 again fails the check on the SPEF files even when the layout is unchanged.
 The GDS is written without time stamps from release 1.1 on. Release 1.0's
 GDS held the write time in the header of the library and of every cell.
+The routed databases, DEF and GDS files listed in the manifests of release
+1.1 are byte for byte those that ``make signoff`` rebuilt on a clean clone
+(run 20 of the run records), so a package rebuilt with the flow's pinned
+thread counts matches them in every file but the SPEF.
 
 ================================
 10 Differences between revisions
