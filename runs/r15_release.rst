@@ -55,3 +55,8 @@ Not run
 layouts and runs both whole sign-offs, was not run in this release. The
 landing test on a clean checkout built both routed databases byte for byte
 equal to those signed off here.
+
+A later review ran ``make signoff`` on a clean clone of commit e2d8303 and
+reported ``18 passed, 0 failed`` in 56 minutes, with the figures above
+(design review, section 5, R3-7). The project's own run of the command for
+release 1.1 is run 20 (run record 18).
