@@ -2,8 +2,6 @@
 # ---------------------------------------------------------------------------
 # worst_paths.py : worst paths of a sign-off timing report
 # ---------------------------------------------------------------------------
-"""Prints the worst paths of a setup.rpt or hold.rpt from the sign-off
-timing folder, with the stage that takes the most delay on the data path."""
 
 import re
 import sys
@@ -26,7 +24,6 @@ def paths(text):
         launch = max(index for index, line in enumerate(lines[:arrival]) if re.search(r"/CLK \(|\(in\)$", line) is not None)
         stages = []
         for line in lines[launch + 1:arrival]:
-            fields = line.split()
             match = re.search(r"(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s*(\(\S+\))?", line)
             if match:
                 stages.append((float(match.group(1)), match.group(3), (match.group(4) or "").strip("()")))
