@@ -27,7 +27,7 @@ SRAM_LEFS    = $(foreach master,$(SRAM_MASTERS),$(MACRO_VIEWS)/$(master).lef)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts global-route route final place-image route-image spare-image check-floorplan FORCE
+.PHONY: synth floorplan place place-spares place-repair cts global-route route final place-image route-image spare-image check-floorplan FORCE
 
 # ---------------------------------------------------------------------------
 # Hook scripts by stage
@@ -55,7 +55,7 @@ $(FLOW_WORK)/floorplan.inputs: $(FLOW_WORK)/synth.done FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/floorplan.tcl flow/gap_blockages.tcl flow/scan.tcl flow/pdn.tcl $(SRAM_LEFS))
 
 $(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.done FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/cell_padding.tcl $(SPARE_SCRIPTS))
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) tools/flow.mk flow/config.mk flow/global_place_finish.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/cell_padding.tcl flow/place_repair.tcl $(SPARE_SCRIPTS))
 
 $(FLOW_WORK)/cts.inputs: $(FLOW_WORK)/place.done FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/3_place.odb $(FUNC_SDC) tools/flow.mk flow/config.mk $(CTS_SCRIPTS))
@@ -112,16 +112,28 @@ $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/floorplan.inputs
 	head -4 $(FLOW_WORK)/floorplan_size.mk
 	touch $@
 
+# The spare cells are a stage of their own between global placement and
+# repair. It reads 3_3_place_gp.odb and writes 3_3_spares.odb, which repair
+# reads in its place. The targets place-spares and place-repair run either
+# step again alone, from the database of the step before it.
+SPARE_STAGE  = $(call run_stage,run RUN_SCRIPT=$(abspath flow/spare_cells.tcl) RUN_LOG_NAME_STEM=3_3_spares,3_3_spares,3_3_spares)
+REPAIR_STAGE = $(ORFS) run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_4_place_resized
+
 place: $(FLOW_WORK)/place.done
 
-# The spare cells are a stage of their own between global placement and
-# repair. It rewrites the global placement's database.
 $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.inputs
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call run_stage,run RUN_SCRIPT=$(abspath flow/spare_cells.tcl) RUN_LOG_NAME_STEM=3_3_spares,3_3_spares,3_3_spares)
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(SPARE_STAGE)
+	$(REPAIR_STAGE)
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.def)
 	touch $@
+
+place-spares:
+	$(SPARE_STAGE)
+
+place-repair:
+	$(REPAIR_STAGE)
 
 cts: $(FLOW_WORK)/cts.done
 

@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
 # spare_cells.tcl : spare cell groups spread over the placed logic
 # ---------------------------------------------------------------------------
-# Run by the router between global placement and repair, on the global
-# placement's database. Rev B finds rev A's groups in its netlist and moves
-# them by the same rule.
+# Run by the router between global placement and repair. It reads the
+# global placement's database and writes one of its own, which repair reads.
+# Rev B finds rev A's groups in its netlist and moves them by the same rule.
 
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 source [file join [file dirname [info script]] regions.tcl]
@@ -371,4 +371,4 @@ dict for {region bounds} $regions {
 }
 puts "STAGE FIGURES END"
 
-write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+write_db $::env(RESULTS_DIR)/3_3_spares.odb
