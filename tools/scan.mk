@@ -9,7 +9,7 @@ SIM          ?= poppy
 SCAN_DIR     := $(BUILD)/scan
 FLOW_WORK    ?= $(BUILD)/flow/seabreeze_tmo
 SCAN_NETLIST ?= $(FLOW_WORK)/results/$(FINAL_STAGE).v
-SCAN_CHAINS  ?= $(dir $(SCAN_NETLIST))scan_chains.txt
+SCAN_CHAINS  ?= $(basename $(SCAN_NETLIST))_scan_chains.txt
 SCAN_SEED    ?= 1
 SCAN_CELLS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
