@@ -81,15 +81,15 @@ SPARE_DIR    ?= $(CHECKS_DIR)/spares
 spare_check = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(1) SPARE_LIST=$(SPARE_LIST) SPARE_REACH=$(SPARE_REACH) \
   CHECK_LIMIT=$(REGION_LIMIT) $(LAYOUT_TCL) flow/check_spares.tcl > $(2) 2>&1
 
-.PHONY: spare-coverage spare-coverage-bad
+.PHONY: spare-coverage spare-coverage-bad spare-used-bad
 
-spare-coverage: $(FLOW_WORK)/eco.done
+spare-coverage: $(FLOW_WORK)/patch.done
 	mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/spares.log) || ($(HIDE_INFO) $(SPARE_DIR)/spares.log; false)
 	$(HIDE_INFO) $(SPARE_DIR)/spares.log
 
 # The broken copy loses every spare cell of one region.
-spare-coverage-bad: $(FLOW_WORK)/eco.done
+spare-coverage-bad: $(FLOW_WORK)/patch.done
 	mkdir -p $(SPARE_DIR)
 	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') 'read_def $(SPARE_DEF)' \
 	  'source flow/regions.tcl' \
@@ -106,3 +106,30 @@ spare-coverage-bad: $(FLOW_WORK)/eco.done
 	! $(call spare_check,$(SPARE_DIR)/removed.def,$(SPARE_DIR)/spares_bad.log)
 	$(HIDE_INFO) $(SPARE_DIR)/spares_bad.log
 	grep -q "^SPARES FAIL" $(SPARE_DIR)/spares_bad.log
+
+# The layout for this one must have spares in use by an ECO. The broken copy
+# takes one input of the first used spare gate off its net, which leaves the
+# gate driving its load from a floating input.
+SPARE_USED_DEF ?= $(SPARE_DEF)
+
+spare-used-bad: $(FLOW_WORK)/patch.done
+	mkdir -p $(SPARE_DIR)
+	awk '$$1 == "NETS" { nets = 1 } $$1 == "END" && $$2 == "NETS" { nets = 0 } \
+	     nets && $$1 == "-" { net = $$2; pins = 0; output = "" } \
+	     NR == FNR && nets && used == "" && ($$1 == "-" || $$1 == "(") { \
+	       line = $$0; \
+	       while (match(line, /\( [^ ]+ [^ ]+ \)/)) { \
+	         split(substr(line, RSTART + 2, RLENGTH - 4), pin, " "); pins++; \
+	         if (pin[1] ~ /^spare_g[0-9]+_(nand2|nor2|inv|a21oi|o21ai|mux2|xor2|buf)_[0-9]+$$/ && pin[2] ~ /^[XY]$$/) output = pin[1]; \
+	         line = substr(line, RSTART + RLENGTH) } \
+	       if (output != "" && pins > 1) used = output } \
+	     NR == FNR { next } \
+	     nets && !done && used != "" && ($$1 == "-" || $$1 == "(") && match($$0, "\\( " used " (A|B|S)[0-9]? \\)") { \
+	       print "input " substr($$0, RSTART + length(used) + 3, RLENGTH - length(used) - 5) " of " used " taken off " net > "/dev/stderr"; \
+	       $$0 = substr($$0, 1, RSTART - 1) substr($$0, RSTART + RLENGTH); done = 1 } \
+	     { print } \
+	     END { if (!done) print "no spare gate in use in $(SPARE_USED_DEF)" > "/dev/stderr"; exit !done }' \
+	  $(SPARE_USED_DEF) $(SPARE_USED_DEF) > $(SPARE_DIR)/unwired.def
+	! $(call spare_check,$(SPARE_DIR)/unwired.def,$(SPARE_DIR)/spares_unwired.log)
+	$(HIDE_INFO) $(SPARE_DIR)/spares_unwired.log
+	grep -q "^FAIL .* connections of used spares" $(SPARE_DIR)/spares_unwired.log

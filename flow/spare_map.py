@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 # Usage: python3 spare_map.py DEF OUT.png [WIDTH]
 # Draws the die with the SRAMs in grey, the logic cells in green by their
-# density and each spare cell in red.
+# density, each free spare cell in red and each spare in use in blue. A spare
+# is in use when its output (or a tie's HI) shares a net with another pin.
 
 import re
 import struct
@@ -11,6 +12,7 @@ import sys
 import zlib
 
 SRAM_SIZES = {"2kbyte": (683.1, 416.54), "1kbyte": (479.78, 397.5)}
+SPARE_OUTPUTS = {"X", "Y", "Q", "HI"}
 
 
 def read_def(path):
@@ -18,10 +20,12 @@ def read_def(path):
     die = None
     macros = []
     cells = []
-    spares = []
+    spares = {}
     placement = re.compile(r"\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)")
+    connection = re.compile(r"\( (\S+) (\S+) \)")
+    used = set()
     with open(path) as handle:
-        in_components = False
+        section = None
         entry = ""
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -29,11 +33,13 @@ def read_def(path):
             elif line.startswith("DIEAREA"):
                 numbers = [float(value) for value in re.findall(r"-?\d+", line)]
                 die = [value / units for value in numbers[:2] + numbers[-2:]]
-            elif line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
+            elif line.startswith(("COMPONENTS", "NETS")):
+                section = line.split()[0]
+            elif line.startswith("END NETS"):
                 break
-            elif in_components:
+            elif line.startswith("END "):
+                section = None
+            elif section == "COMPONENTS":
                 entry += line
                 if not line.rstrip().endswith(";"):
                     continue
@@ -51,14 +57,27 @@ def read_def(path):
                 elif re.search(r"__(fill|decap|tapvpwrvgnd)", master) or name.startswith(("FILLER_", "TAP_")):
                     continue
                 elif name.startswith("spare_g"):
-                    spares.append((x, y))
+                    spares[name] = (x, y)
                 else:
                     cells.append((x, y))
+
+            # Connections come before the wiring, which starts with a plus
+            elif section == "NETS":
+                stripped = line.lstrip()
+                if stripped.startswith("- "):
+                    pins = []
+                    pins.extend(connection.findall(stripped.split(" + ")[0]))
+                elif stripped.startswith("("):
+                    pins.extend(connection.findall(stripped.split(" + ")[0]))
+                else:
+                    continue
+                if len(pins) > 1:
+                    used.update(name for name, pin in pins if name.startswith("spare_g") and pin in SPARE_OUTPUTS)
     if die is None:
         sys.exit("no DIEAREA in the DEF")
     if not spares:
         sys.exit("no spare cell in the DEF")
-    return die, macros, cells, spares
+    return die, macros, cells, spares, used
 
 
 def write_png(path, width, height, pixels):
@@ -78,7 +97,7 @@ def write_png(path, width, height, pixels):
 def main():
     if len(sys.argv) < 3:
         sys.exit("usage: spare_map.py DEF OUT.png [WIDTH]")
-    die, macros, cells, spares = read_def(sys.argv[1])
+    die, macros, cells, spares, used = read_def(sys.argv[1])
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 640
     scale = width / (die[2] - die[0])
     height = int((die[3] - die[1]) * scale)
@@ -104,17 +123,19 @@ def main():
         level = 60 + int(160 * min(1.0, count / (0.5 * densest)))
         pixels[row][3 * column:3 * column + 3] = [0, level, 40]
 
-    # Spares in red, two pixels wide so that a group shows at this scale
-    for x, y in spares:
-        column, row = pixel(x, y)
+    # Spares two pixels wide so that a group shows at this scale, the used
+    # ones last so that a free neighbour does not hide them
+    for name in sorted(spares, key=lambda name: name in used):
+        column, row = pixel(*spares[name])
+        colour = [60, 140, 255] if name in used else [255, 40, 40]
         for dy in (0, 1):
             for dx in (0, 1):
                 target_row = min(height - 1, row + dy)
                 target_column = min(width - 1, column + dx)
-                pixels[target_row][3 * target_column:3 * target_column + 3] = [255, 40, 40]
+                pixels[target_row][3 * target_column:3 * target_column + 3] = colour
 
     write_png(sys.argv[2], width, height, pixels)
-    print(f"{len(macros)} macros, {len(cells)} logic cells and {len(spares)} spare cells drawn")
+    print(f"{len(macros)} macros, {len(cells)} logic cells and {len(spares)} spare cells drawn, {len(used)} of them in use")
 
 
 main()
