@@ -16,9 +16,11 @@ include flow/revision_checks.mk
 include flow/views.mk
 include flow/revb.mk
 include flow/handoff.mk
+include eco/eco.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/reset_release.mk
 include tests/mutants.mk
 include tools/mutants.mk
 
@@ -27,10 +29,10 @@ include tools/mutants.mk
 # ---------------------------------------------------------------------------
 # Sign-off checks that need only the sources
 # ---------------------------------------------------------------------------
-function:
+function: $(ECO_DESIGN)
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/function
 
-bench:
+bench: $(ECO_DESIGN)
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # ---------------------------------------------------------------------------
@@ -45,7 +47,7 @@ early: $(FLOW_WORK)/place.done
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro, an unconnected supply, an open net, a router violation or
 # negative slack that signoff/pending does not list.
-routed: $(FLOW_WORK)/eco.done
+routed: $(FLOW_WORK)/patch.done
 	$(SIGNOFF) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack -j $(JOBS) --out $(BUILD)/signoff/routed
 
 # ---------------------------------------------------------------------------
@@ -57,11 +59,12 @@ routed-sram-slew:
 	$(MAKE) --no-print-directory sram-slew sram-slew-bad SLEW_PARASITICS=$(BUILD)/signoff/routed/parasitics
 
 test:
-	scripts/run_tests.sh function latency latency-bad xcheck xcheck-bad sync-depth sync-depth-bad \
-	  place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early \
-	  final spare-coverage spare-coverage-bad routed routed-sram-slew cut-analysis cut-analysis-bad \
-	  compare-pins-selftest compare-pins-bad revb-final revb-compare-pins revb-spare-coverage \
-	  scan-sim scan-sim-broken equiv-synth equiv-layout equiv-bad mutant-proofs mutant-proofs-bad
+	scripts/run_tests.sh function eco-latency latency-bad eco-xcheck xcheck-bad sync-depth sync-depth-bad \
+	  eco-mutants eco-mutants-bad place check-floorplan check-regions check-regions-bad pin-report pin-report-bad \
+	  early final patch spare-coverage spare-coverage-bad spare-used-bad routed routed-sram-slew \
+	  cut-analysis cut-analysis-bad compare-pins-selftest compare-pins-bad revb-final revb-patch revb-compare-pins \
+	  revb-spare-coverage revb-netlist scan-sim scan-sim-broken revb-scan-sim reset-release reset-release-bad \
+	  equiv-synth eco-equiv equiv-bad mutant-proofs mutant-proofs-bad
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
@@ -70,21 +73,22 @@ test:
 # sign-off runs write their figures to runs/signoff.csv, which a release
 # run then compares with.
 signoff:
-	scripts/run_tests.sh final signoff-run latency xcheck scan-sim check-floorplan check-regions pin-report \
-	  cut-analysis sram-slew spare-coverage revb-final revb-signoff-run revb-check-floorplan revb-check-regions \
-	  revb-compare-pins revb-sram-slew revb-cut-analysis revb-scan-sim revb-spare-coverage
+	scripts/run_tests.sh final patch signoff-run eco-latency eco-xcheck eco-mutants sync-depth scan-sim reset-release \
+	  eco-equiv check-floorplan check-regions pin-report cut-analysis sram-slew spare-coverage revb-final revb-patch \
+	  revb-signoff-run revb-netlist revb-check-floorplan revb-check-regions revb-compare-pins revb-sram-slew \
+	  revb-cut-analysis revb-scan-sim revb-spare-coverage
 
-signoff-run: $(FLOW_WORK)/eco.done
+signoff-run: $(FLOW_WORK)/patch.done $(ECO_NETLIST)
 	$(SIGNOFF) -j 8 --record
 
 # The release bars on both revisions, after make signoff
 release:
 	scripts/run_tests.sh release-reva release-revb
 
-release-reva: $(FLOW_WORK)/eco.done
+release-reva: $(FLOW_WORK)/patch.done $(ECO_NETLIST)
 	$(SIGNOFF) --release -j 8 --out $(BUILD)/signoff/release_reva
 
-release-revb:
+release-revb: $(ECO_NETLIST)
 	signoff run $(REVB_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_revb
 
 .PHONY: function bench early routed routed-sram-slew test signoff signoff-run release release-reva release-revb

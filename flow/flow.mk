@@ -159,10 +159,12 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.inputs
 	  if [ $$violations -gt 0 ]; then echo "Detailed routing left $$violations violations."; exit 1; fi
 	touch $@
 
-# The final stage writes the DEF, netlist and GDS that sign-off reads.
-# The ECO stage of flow/eco.mk follows it, and its 7_eco is the layout that
-# sign-off and the later steps read.
-FINAL_STAGE = 7_eco
+# The final stage writes the DEF, netlist and GDS of the routed layout. The
+# ECO stage of flow/eco.mk follows it, and its 7_eco is release 1.1's
+# layout. Release 1.2's patch stage (eco/eco.mk) starts from it, and its
+# 8_patch is the layout that sign-off and the later steps read.
+BASE_STAGE  = 7_eco
+FINAL_STAGE = 8_patch
 
 final: $(FLOW_WORK)/eco.done
 
@@ -213,19 +215,20 @@ ROUTE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_route.png
 
 route-image: $(ROUTE_IMAGE)
 
-$(ROUTE_IMAGE): $(FLOW_WORK)/eco.done
+$(ROUTE_IMAGE): $(FLOW_WORK)/patch.done
 	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') \
 	  'read_def $(FLOW_RESULTS)/$(FINAL_STAGE).def' \
 	  'save_image -width 640 $(foreach hidden,Nets/Power Nets/Ground,-display_option {$(hidden) false}) $@' \
 	  > $(FLOW_WORK)/route_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_WORK)/route_image.tcl > $(FLOW_WORK)/route_image.log 2>&1
 
-# The spare cells in red over the placed logic, on the final layout
+# The free spare cells in red and the used ones in blue over the placed
+# logic, on the final layout
 SPARE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_spares.png
 
 spare-image: $(SPARE_IMAGE)
 
-$(SPARE_IMAGE): $(FLOW_WORK)/eco.done flow/spare_map.py
+$(SPARE_IMAGE): $(FLOW_WORK)/patch.done flow/spare_map.py
 	python3 flow/spare_map.py $(FLOW_RESULTS)/$(FINAL_STAGE).def $@ 640
 
 # The specification's starting utilization: 54% for rev A, within half a

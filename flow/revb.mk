@@ -7,7 +7,7 @@
 # a work folder of its own.
 
 REVA_WORK  ?= build/flow/seabreeze_tmo
-REVA_STAGE ?= $(FINAL_STAGE)
+REVA_STAGE ?= $(BASE_STAGE)
 REVB_WORK  ?= build/revb/seabreeze_tmo
 
 # The netlist is frozen apart from sizing and buffering, so setup repair
@@ -77,16 +77,14 @@ revb-sram-slew:
 revb-cut-analysis:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) cut-analysis CUT_NAME=revb $(REVB_KEPT)
 
-revb-signoff-run: revb-final
+revb-signoff-run: revb-patch $(ECO_NETLIST)
 	signoff run $(REVB_CONFIG) -j 8 --record
 
-# Rev B keeps rev A's chains, whose list the stitch wrote beside rev A's
-# netlist.
+# Rev B's patch stage writes its chain list beside its netlist.
 .PHONY: revb-spare-image revb-route-image
 revb-spare-image revb-route-image: revb-%:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) $* $(REVB_KEPT)
 
 .PHONY: revb-scan-sim
 revb-scan-sim:
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(REVB_WORK)/results/$(FINAL_STAGE).v \
-	  SCAN_CHAINS=$(REVA_WORK)/results/scan_chains.txt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(REVB_WORK)/results/$(FINAL_STAGE).v

@@ -2,31 +2,35 @@
 # seabreeze_tmo_revb.toml : rev B sign-off configuration
 # ---------------------------------------------------------------------------
 include = ["signoff/seabreeze_tmo.limits.toml", "signoff/seabreeze_tmo_common.toml"]
-design  = "design.json"
 patience = 4
 
-# Rev B is an ECO of rev A's final database in a work folder of its own. Its
-# netlist is rev A's, and synthesis is rev A's.
+# Rev B is rev A's release 1.1 database placed again in the narrower outline,
+# in a work folder of its own, with release 1.2's patch wired onto its own
+# spare cells. The patched RTL and its synthesis are rev A's.
+design = "build/eco/design.json"
+
 [vars]
 work       = "build/revb/seabreeze_tmo"
-stage      = "7_eco"
-reva_work  = "build/flow/seabreeze_tmo"
-reva_stage = "7_eco"
+stage      = "8_patch"
+base_stage = "7_eco"
 
 [files]
-synth = "$reva_work/results/1_synth.v"
+synth = "build/eco/flow/seabreeze_tmo/results/1_synth.v"
 def   = "$work/results/$stage.def"
 gds   = "$work/results/$stage.gds"
 
 # ---------------------------------------------------------------------------
-# Frozen design
+# Frozen base layers
 # ---------------------------------------------------------------------------
-# Only sizing and buffering by repair may change the logic, and the pins keep
-# their edges and order. The clock tree is built again for the new places.
+# As for rev A, the patch changes wires and vias up to met4 alone, and via4
+# and met5 are held. The rule
+# that rev B's netlist is rev A's apart from repair is checked by
+# signoff/seabreeze_tmo_revb_netlist.toml.
 [frozen]
-start  = "$reva_work/results/$reva_stage.def"
-keep   = ["logic", "pin_order"]
-reason = "rev B is rev A with a strip of 2.5% of the die width given to the encoder; the netlist is frozen apart from repair, the east pins move with the edge, and the SRAMs and cells are placed again"
+start  = "$work/results/$base_stage.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["via4", "met5"]
+reason = "release 1.2 is a metal-only ECO on rev B's release 1.1 layout: spare cells are connected by new wires, and cell pins are reached through li1 and mcon"
 
 # ---------------------------------------------------------------------------
 # Targets of rev B
