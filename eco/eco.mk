@@ -52,9 +52,11 @@ eco-latency eco-xcheck: eco-%: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tools/$(if $(filter latency,$*),sim,xcheck).mk BUILD=build $*
 
 # The layout's netlist against the patched RTL, with the reference and the
-# synthesis stages made from the copy
+# synthesis stages made from the copy. The inner call must not remake the
+# layout, whose synthesis would read the patched RTL too.
 eco-equiv: $(FLOW_WORK)/patch.done $(ECO_DESIGN)
-	$(MAKE) --no-print-directory equiv-layout EQUIV_DIR=$(BUILD)/equiv_eco RTL_FILES="$(ECO_RTL)"
+	$(MAKE) --no-print-directory equiv-layout EQUIV_DIR=$(BUILD)/equiv_eco RTL_FILES="$(ECO_RTL)" \
+	  -o $(FLOW_WORK)/patch.done
 
 # ---------------------------------------------------------------------------
 # Mutants of the new logic
@@ -121,12 +123,13 @@ $(FLOW_WORK)/patch.done: $(FLOW_WORK)/patch.inputs
 
 # Rev B's stage runs in its own work folder on its release 1.1 database,
 # from rev A's chain list, which both revisions share at release 1.1, and
-# takes the spare flops that rev A's report names.
+# takes the spare flops that rev A's report names. Every make call in rev
+# B's folder gets these settings.
+REVB_SETTINGS += PATCH_MANIFEST=doc/handoff/release_1.1/seabreeze_tmo_revb.manifest \
+  PATCH_CHAINS=$(REVA_WORK)/results/scan_chains.txt PATCH_PLAN=$(REVA_WORK)/results/$(PATCH_STAGE)_report.txt
+
 revb-patch: revb-final $(REVA_WORK)/patch.done
-	$(MAKE) --no-print-directory $(REVB_SETTINGS) patch $(REVB_KEPT) \
-	  PATCH_MANIFEST=doc/handoff/release_1.1/seabreeze_tmo_revb.manifest \
-	  PATCH_CHAINS=$(REVA_WORK)/results/scan_chains.txt \
-	  PATCH_PLAN=$(REVA_WORK)/results/$(PATCH_STAGE)_report.txt
+	$(MAKE) --no-print-directory $(REVB_SETTINGS) patch $(REVB_KEPT)
 
 # Rev B's release 1.2 netlist against rev A's: sizing and buffering alone
 # may differ, and the pins keep their edges and order.

@@ -137,17 +137,18 @@ if {[info exists ::env(PATCH_PLAN)] && $::env(PATCH_PLAN) ne ""} {
 
 # Implementations of each function on the spare kinds, as the kind, the
 # pins that take the function's inputs and output, and the pins tied to a
-# constant. A three-input gate stands in for a two-input one with its third
-# input tied, and costs a distance penalty so that exact kinds come first.
+# constant or to the first input. A three-input gate stands in for a
+# two-input one with its third input tied, and a NAND with both inputs
+# joined for an inverter; each costs a distance penalty, so that exact
+# kinds come first.
 set substitute_cost 40.0
-set side_cost       0.0
 set implementations [dict create \
   nand2 {{nand2 {A B Y} {}} {a21oi {A1 A2 Y} {B1 lo}} {o21ai {A1 B1 Y} {A2 lo}}} \
   nor2  {{nor2 {A B Y} {}} {o21ai {A1 A2 Y} {B1 hi}} {a21oi {A1 B1 Y} {A2 hi}}} \
-  oai21 {{o21ai {A1 A2 B1 Y} {}}} \
+  aoi21 {{a21oi {A1 A2 B1 Y} {}}} \
   mux2  {{mux2 {S A0 A1 X} {}}} \
   xor2  {{xor2 {A B X} {}}} \
-  inv   {{inv {A Y} {}}} \
+  inv   {{inv {A Y} {}} {nand2 {A Y} {B same}}} \
   buf   {{buf {A X} {}}} \
   flop  {{sdfrtp {D Q} {}}}]
 
@@ -170,8 +171,8 @@ proc tie_high {group} {
 
 # Take the nearest free spare that can implement the function, connect its
 # inputs and output, and return the output net.
-proc place_gate {name function anchor inputs {output ""} {side {}}} {
-  global spares used implementations substitute_cost side_cost
+proc place_gate {name function anchor inputs {output ""} {window {}}} {
+  global spares used implementations substitute_cost
   global plan
   set best {}
   set best_cost 1e30
@@ -190,15 +191,19 @@ proc place_gate {name function anchor inputs {output ""} {side {}}} {
       if {$planned ne "" && [$inst getName] ne $planned} {
         continue
       }
-      set cost [expr {[distance $place $anchor] + $penalty}]
-      if {$side ne {} && ([lindex $place 0] < [lindex $side 0] || [lindex $place 0] >= [lindex $side 1])} {
-        set cost [expr {$cost + $side_cost}]
+      if {$window ne {} && $group ni $window} {
+        continue
       }
+      set cost [expr {[distance $place $anchor] + $penalty}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best [list $inst $group $place $implementation]
       }
     }
+  }
+  if {$best eq {} && $window ne {}} {
+    note outside $name $function window $window
+    return [place_gate $name $function $anchor $inputs $output]
   }
   if {$best eq {}} {
     error "no free spare for $name ($function)"
@@ -215,8 +220,9 @@ proc place_gate {name function anchor inputs {output ""} {side {}}} {
   }
   foreach {pin level} $ties {
     if {$level eq "hi"} {
-      set iterm [$inst findITerm $pin]
-      rewire $iterm [tie_high $group]
+      rewire [$inst findITerm $pin] [tie_high $group]
+    } elseif {$level eq "same"} {
+      rewire [$inst findITerm $pin] [lindex $inputs 0]
     }
   }
   if {$output eq ""} {
@@ -314,9 +320,16 @@ foreach net [$block getNets] {
     lappend leaf_nets $net
   }
 }
+set leaf_rows [dict create]
+foreach row $chain_rows {
+  lassign $row chain position name_in_chain
+  if {$chain != 7} {
+    dict lappend leaf_rows [[[[$block findInst $name_in_chain] findITerm CLK] getNet] getName] $row
+  }
+}
 
 proc place_flop {name anchor d_net q_net reference} {
-  global leaf_nets chain_rows block
+  global leaf_nets leaf_rows chain_rows block
   place_gate $name flop $anchor [list $d_net] $q_net
   set flop [[driver_of $q_net] getInst]
   set place [centre $flop]
@@ -326,17 +339,20 @@ proc place_flop {name anchor d_net q_net reference} {
     rewire $iterm [pin_net $reference $pin]
   }
 
+  # Nearest leaf that clocks a register of the core chains
   set leaf ""
   set leaf_distance 1e30
   foreach net $leaf_nets {
+    if {![dict exists $leaf_rows [$net getName]]} {
+      continue
+    }
     set gap [distance $place [centre [[driver_of $net] getInst]]]
     if {$gap < $leaf_distance} {
       set leaf_distance $gap
       set leaf $net
     }
   }
-  set clock [$flop findITerm CLK]
-  rewire $clock $leaf
+  rewire [$flop findITerm CLK] $leaf
 
   # Chain register on the same leaf, nearest first
   global plan_chain
@@ -456,93 +472,200 @@ set lane0_anchor [anchor_of [list $d(0,0) $d(1,0) $d(2,0)]]
 set lane1_anchor [anchor_of [list $d(3,0) $d(4,0) $d(5,0)]]
 
 # ---------------------------------------------------------------------------
+# Channel windows
+# ---------------------------------------------------------------------------
+# Each channel is built in a window of three groups: the free group nearest
+# its lane's output registers, and the two groups nearest that one. Lane 1
+# takes two windows first, since no group lies east of it, and the lanes
+# then take turns. Inside a
+# window the spares' weak outputs drive short nets, and only inverters,
+# buffers and muxes drive the way to and from the output stage.
+set group_centres [dict create]
+dict for {kind entries} $spares {
+  foreach entry $entries {
+    lassign $entry inst group place
+    dict lappend group_centres $group $place
+  }
+}
+dict for {group places} $group_centres {
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+  dict set group_centres $group [list $x $y]
+}
+
+proc nearest_groups {point count taken} {
+  global group_centres
+  set ranked {}
+  dict for {group centre} $group_centres {
+    if {$group ni $taken} {
+      lappend ranked [list $group [distance $centre $point]]
+    }
+  }
+  return [lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] { lindex $entry 0 }]
+}
+
+set order {3 4 0 5 1 2}
+set taken {}
+foreach channel $order {
+  set seed [nearest_groups $channel_anchor($channel) 1 $taken]
+  lappend taken $seed
+  set window($channel) [concat $seed [nearest_groups [dict get $group_centres $seed] 2 $taken]]
+  lappend taken {*}[lrange $window($channel) 1 end]
+  set xs [lmap group $window($channel) { lindex [dict get $group_centres $group] 0 }]
+  set ys [lmap group $window($channel) { lindex [dict get $group_centres $group] 1 }]
+  set window_centre($channel) [list [expr {[tcl::mathop::+ {*}$xs] / 3.0}] [expr {[tcl::mathop::+ {*}$ys] / 3.0}]]
+  note window $channel groups $window($channel) [format "centre %.1f %.1f, %.1f um from the lane's registers" \
+    {*}$window_centre($channel) [distance $window_centre($channel) $channel_anchor($channel)]]
+
+  # The group nearest the other two takes the end of the compare.
+  set best_sum 1e30
+  foreach group $window($channel) {
+    set sum 0.0
+    foreach other $window($channel) {
+      set sum [expr {$sum + [distance [dict get $group_centres $group] [dict get $group_centres $other]]}]
+    }
+    if {$sum < $best_sum} {
+      set best_sum $sum
+      set part($channel,end) $group
+    }
+  }
+  lassign [lsearch -all -inline -not -exact $window($channel) $part($channel,end)] part($channel,high) part($channel,low)
+}
+
+# For each channel, limit is high when the setting is limited and d9..d2
+# are all ones or all zeros. Then d2 takes the inverse of d9, and d1 and d0
+# take d9, which turns 0..3 into 4 and 1020..1023 into 1019. Bits d9..d3
+# never change. A channel is built whole in its window, and a buffer drives
+# limit to the three output gates.
+#
+# A window further than far_window from its lane's registers gets all ten
+# bits inverted by spare inverters on the way, nearer the registers, since
+# a lane register cannot drive the way alone, and sends its outputs back through a spare
+# inverter each, which restores their sense. The compare reads all ones or
+# all zeros alike, and the muxes pass the inverted bits, so the gates are
+# the same in both cases.
+set far_window 250.0
+set in_full    [new_net eco_beat_setting]
+set setting(0) [new_net eco_setting_lane0]
+set setting(1) [new_net eco_setting_lane1]
+set window_steps {
+  {any4a   nand2 {pair98l pair76l}   high}
+  {high4a  nor2  {pair98h pair76h}   high}
+  {pair98h nand2 {c9 c8}             high}
+  {pair76h nand2 {c7 c6}             high}
+  {pair98l nor2  {c9 c8}             high}
+  {pair76l nor2  {c7 c6}             high}
+  {mux1    mux2  {select c1 c9}      high}
+  {any4b   nand2 {pair54l pair32l}   low}
+  {high4b  nor2  {pair54h pair32h}   low}
+  {pair54h nand2 {c5 c4}             low}
+  {pair32h nand2 {c3 c2}             low}
+  {pair54l nor2  {c5 c4}             low}
+  {pair32l nor2  {c3 c2}             low}
+  {mux0    mux2  {select c0 c9}      low}
+  {low8    nor2  {any4a any4b}       end}
+  {limit   nor2  {unequal setting}   end}
+  {unequal aoi21 {high4a high4b low8} end}
+  {select  buf   {limit}             end}
+  {mux2    xor2  {c2 select}         end}
+}
+
+for {set channel 0} {$channel < 6} {incr channel} {
+  foreach step $window_steps {
+    set label [lindex $step 0]
+    set gate_net($channel,$label) [new_net "eco_ch${channel}_$label"]
+  }
+  set far($channel) [expr {[distance $window_centre($channel) $channel_anchor($channel)] > $far_window}]
+  for {set j 0} {$j < 10} {incr j} {
+    if {$far($channel)} {
+      set compared($channel,$j) [new_net "eco_ch${channel}_bit$j"]
+    } else {
+      set compared($channel,$j) $d($channel,$j)
+    }
+  }
+}
+
+proc operand_nets {channel operands} {
+  global compared gate_net setting
+  set inputs {}
+  foreach operand $operands {
+    if {[regexp {^c(\d)$} $operand -> j]} {
+      lappend inputs $compared($channel,$j)
+    } elseif {$operand eq "setting"} {
+      lappend inputs $setting([expr {$channel / 3}])
+    } else {
+      lappend inputs $gate_net($channel,$operand)
+    }
+  }
+  return $inputs
+}
+
+# A window's first group compares d9..d6 and its second d5..d2, each ending
+# in one NOR and one NAND that the third group reads, where the compare
+# ends. Each group's own NAND and NOR cells are taken for the gates that
+# drive the next group, and three-input gates with a tied input stand in
+# for the rest.
+foreach channel $order {
+  foreach step $window_steps {
+    lassign $step label function operands where
+    place_gate "ch${channel}_$label" $function [dict get $group_centres $part($channel,$where)] \
+      [operand_nets $channel $operands] $gate_net($channel,$label) [list $part($channel,$where)]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Setting of the beat leaving the lanes
 # ---------------------------------------------------------------------------
 # in_full_range = in_sof ? active : lane setting; the lane setting loads it
 # when a beat leaves the lanes into the skid entry or the port register.
 # These gates sit by lane 0, whose tags carry the start of frame and the
-# valid flag, and leave the groups east of it to lane 1.
+# valid flag, and take their spares after the windows' muxes.
 set lane_q_net   [new_net eco_lane_full_range]
-set in_full      [place_gate beat_setting mux2 $lane0_anchor [list $in_sof_net $lane_q_net $active_far]]
+place_gate beat_setting mux2 $lane0_anchor [list $in_sof_net $lane_q_net $active_far] $in_full
 set in_idle      [place_gate beat_idle inv $lane0_anchor [list $in_valid_net]]
 set beat_leaves  [place_gate beat_leaves nor2 $lane0_anchor [list $in_idle $skid_valid_net]]
 set lane_d       [place_gate lane_setting_next mux2 $lane0_anchor [list $beat_leaves $lane_q_net $in_full]]
 place_flop lane_full_range $lane0_anchor $lane_d $lane_q_net $skid_valid
 
-# The setting reaches lane 0's channels and lane 1's through a buffer each.
-set setting(0) [place_gate setting_lane0 buf $lane0_anchor [list $in_full]]
-set setting(1) [place_gate setting_lane1 buf $lane1_anchor [list $in_full]]
-
-# Every gate's output net is made first. Gates are then taken kind by kind,
-# the kinds with one spare a group first (the OR-AND-invert, XOR and mux),
-# and in rounds over the channels of a lane, so that the nearest groups are
-# shared out between the channels.
-set steps {
-  {pair98h nand2 {d9 d8}}
-  {pair76h nand2 {d7 d6}}
-  {pair54h nand2 {d5 d4}}
-  {pair32h nand2 {d3 d2}}
-  {pair98l nor2  {d9 d8}}
-  {pair76l nor2  {d7 d6}}
-  {pair54l nor2  {d5 d4}}
-  {pair32l nor2  {d3 d2}}
-  {high4a  nor2  {pair98h pair76h}}
-  {high4b  nor2  {pair54h pair32h}}
-  {any4a   nand2 {pair98l pair76l}}
-  {any4b   nand2 {pair54l pair32l}}
-  {high8n  nand2 {high4a high4b}}
-  {equal   oai21 {any4a any4b high8n}}
-  {unequal inv   {equal}}
-  {limit   nor2  {unequal setting}}
-  {out2    xor2  {d2 limit}}
-  {out1    mux2  {limit d1 d9}}
-  {out0    mux2  {limit d0 d9}}
+# Each lane's buffer sits in the middle of its windows.
+foreach lane {0 1} {
+  set channels [expr {$lane == 0 ? {0 1 2} : {3 4 5}}]
+  set xs [lmap channel $channels { lindex $window_centre($channel) 0 }]
+  set ys [lmap channel $channels { lindex $window_centre($channel) 1 }]
+  place_gate setting_lane$lane buf [list [expr {[tcl::mathop::+ {*}$xs] / 3.0}] [expr {[tcl::mathop::+ {*}$ys] / 3.0}]] \
+    [list $in_full] $setting($lane)
 }
-for {set channel 0} {$channel < 6} {incr channel} {
-  foreach step $steps {
-    set label [lindex $step 0]
-    set gate_net($channel,$label) [new_net "eco_ch${channel}_$label"]
+
+foreach channel $order {
+  for {set j 0} {$j < 3} {incr j} {
+    set restored($channel,$j) $gate_net($channel,mux$j)
+  }
+  set home(0) $part($channel,low)
+  set home(1) $part($channel,high)
+  set home(2) $part($channel,end)
+  if {!$far($channel)} {
+    set restored($channel,2) [place_gate "ch${channel}_drive2" buf [dict get $group_centres $home(2)] \
+      [list $gate_net($channel,mux2)] "" $window($channel)]
+    continue
+  }
+  for {set j 0} {$j < 3} {incr j} {
+    set restored($channel,$j) [place_gate "ch${channel}_restore$j" inv [dict get $group_centres $home($j)] \
+      [list $gate_net($channel,mux$j)] "" [list $home($j)]]
+  }
+  for {set j 0} {$j < 10} {incr j} {
+    lassign [centre [[driver_of $d($channel,$j)] getInst]] x y
+    lassign $window_centre($channel) wx wy
+    set on_way [list [expr {$x + 0.3 * ($wx - $x)}] [expr {$y + 0.3 * ($wy - $y)}]]
+    place_gate "ch${channel}_invert$j" inv $on_way [list $d($channel,$j)] $compared($channel,$j)
   }
 }
-# Each lane's channels draw on the groups on their own side first. Lane 1
-# sits at the east edge with no group east of it, so the groups east of
-# lane 0's output registers are left to lane 1. Without that, lane 0 takes
-# the groups between the lanes and lane 1 reaches 900 um away.
-set side_cost 400.0
-set middle [expr {[lindex $lane0_anchor 0] + 25.0}]
-set lane_side(0) [list -1e9 $middle]
-set lane_side(1) [list $middle 1e9]
-
-foreach function {oai21 xor2 mux2 inv nor2 nand2} {
-  foreach step $steps {
-    lassign $step label step_function operands
-    if {$step_function ne $function} {
-      continue
-    }
-    foreach channel {3 0 4 1 5 2} {
-      set lane [expr {$channel / 3}]
-      set inputs {}
-      foreach operand $operands {
-        if {[regexp {^d(\d)$} $operand -> j]} {
-          lappend inputs $d($channel,$j)
-        } elseif {$operand eq "setting"} {
-          lappend inputs $setting($lane)
-        } else {
-          lappend inputs $gate_net($channel,$operand)
-        }
-      }
-      place_gate "ch${channel}_$label" $function $channel_anchor($channel) $inputs $gate_net($channel,$label) $lane_side($lane)
-    }
-  }
-}
-
 # The limited bits take over the lanes' loads in the output stage: the skid
 # entry's D pin and the port register's select, or the buffer in front of
 # them. Scan links stay on the lane register's own output.
 for {set channel 0} {$channel < 6} {incr channel} {
   foreach j {0 1 2} {
-    set moved [move_loads $d($channel,$j) $gate_net($channel,out$j)]
-    note bit [expr {$channel * 10 + $j}] from [$d($channel,$j) getName] to [$gate_net($channel,out$j) getName] loads $moved
+    set moved [move_loads $d($channel,$j) $restored($channel,$j)]
+    note bit [expr {$channel * 10 + $j}] from [$d($channel,$j) getName] to [$restored($channel,$j) getName] loads $moved
   }
 }
 
