@@ -293,7 +293,34 @@ a buffer and two reset scan flops, with every input tied low by the group's
 own tie cells and every output open (specification, section 14). The cells
 are named ``spare_g<group>_<cell>_<index>`` and listed with their masters in
 ``results/spare_cells.txt`` of rev A's work folder. Rev B holds the same
-instances. The spare flops are outside the scan chains, and their clock
+instances. The free spare flops are outside the scan chains, and their clock
 pins are tied low, so a fix that uses one must join its clock pin to a leaf
 of the tree. A metal-only fix keeps the block's pins and outline, so the
 chip sees only new views.
+
+Release 1.2 uses 169 of the spares for the range limit of section 12, three
+of them flops that now sit in scan chains 1 and 6, which grow to 1,525 and
+1,524 registers (rev A and rev B alike). The stage's report,
+``results/8_patch_report.txt`` of each revision's work folder, names every
+spare that it used.
+
+=================================
+12 Output range from release 1.2
+=================================
+
+Release 1.2 adds the configuration field ``FULL_RANGE`` (beat 1, bit 16 of a
+configuration packet). After a core reset it is 0, and every 10-bit output
+channel then lies between 4 and 1019, which keeps the codes 0 to 3 and 1020
+to 1023 free for the timing references of the encoder's serial link. At 1
+the output is release 1.1's 0 to 1023. A new value takes effect with the
+first beat of the next frame at the output port and holds for the whole
+frame (Seabreeze-TMO Specification, section 8.3). The ports, latency,
+throughput and pins are those of release 1.1.
+
+The change is made in the metal layers of release 1.1's layouts, so the
+chip sees new views only. Release 1.2 is not signed off: its patch misses
+setup at ss_100C_1v60 by 3.2 ns in rev A on the limited output bits, and
+some of its nets break the slew and capacitance limits there (run record
+21). Until a base-layer revision or a smaller patch closes it, the chip
+should keep release 1.1's views.
+

@@ -156,11 +156,14 @@ reserved         0    31:27
 ``SIGMA_OFFSET`` 0    71:56  S3.12                  0x0000 (0.0)     any
 ``RATE_UP``      1    7:0    rate code              0x1F             any
 ``RATE_DOWN``    1    15:8   rate code              0x1F             any
-reserved         1    71:16
+``FULL_RANGE``   1    16     one bit                0 (4 to 1019)    0 or 1
+reserved         1    71:17
 ================ ==== ====== ====================== ================ ===============================
 
-A core reset loads the reset values into both the shadow and the active
-registers. A stream reset leaves both unchanged.
+``FULL_RANGE`` selects the codes that the output channels may take (section
+5.1). A core reset loads the reset values into both the shadow and the
+active registers, so the output returns to the limited range. A stream reset
+leaves both unchanged.
 
 4.2 Acceptance
 --------------
@@ -196,6 +199,8 @@ moment the decoder takes a start of frame beat from the FIFO. The active
 registers then stay unchanged for the whole frame. A frame start at which the
 active ``WIDTH`` or ``HEIGHT`` changes is a size change, and it clears the
 written flags of the adaptation state before the frame uses them.
+``FULL_RANGE`` takes effect at the output port from the frame's first beat,
+as section 5.1 describes.
 
 ===============
 5 Output stream
@@ -221,6 +226,23 @@ Bits     Field
 
 ``m_axis_tuser`` is high on the first beat of a frame and ``m_axis_tlast`` on
 the last beat of a line, both carried from the input beat.
+
+The codes that each 10-bit channel can carry depend on ``FULL_RANGE``, as
+listed below. With the limit, a channel that the arithmetic puts below 4 is
+sent as 4, and one above 1019 as 1019 (Seabreeze-TMO Specification, section
+4.4).
+
+============== ====================== ==============================
+``FULL_RANGE`` Codes sent             Codes never sent
+============== ====================== ==============================
+0 (reset)      4 to 1019              0 to 3 and 1020 to 1023
+1              0 to 1023              none
+============== ====================== ==============================
+
+Each frame is sent with the ``FULL_RANGE`` that became active at its frame
+start (section 4.3), from its first beat (``m_axis_tuser`` high) to its
+last. The beats of the previous frame keep their own setting, however short
+the blanking between the two frames. Bits 63:60 are zero in both settings.
 
 5.2 Transfer rules
 ------------------

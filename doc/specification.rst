@@ -59,6 +59,12 @@ change the rev B netlist, and its SRAMs may move. Its north, south and west
 pins stay where they are in rev A, in position, layer and size, and its east
 pins keep their order and spacing along the new edge.
 
+Release 1.2 adds the ``FULL_RANGE`` field (section 8.3), because the encoder
+now carries the output over a serial video link that reserves the codes 0 to
+3 and 1020 to 1023 for timing references. It is made as a metal-only change
+on the spare cells of section 14 in both revisions, and it leaves the ports,
+the latency and the throughput as they were.
+
 ====================
 2 Units and pipeline
 ====================
@@ -154,7 +160,7 @@ Power P = 2^d                         U12.12  2^-12 to below 2^12
 A = 1 + 2^d                           U13.12  below 2^13
 D = Y A                               U25.12  37 bits
 Reciprocal mantissa qm                U1.16   0.5 to 1
-Output colour channel                 U10.0   0 to 1023
+Output colour channel                 U10.0   4 to 1019 (0 to 1023 in full range)
 Rate codes ``RATE_UP``, ``RATE_DOWN`` U8.0    0 to 255
 ===================================== ======= ======================================
 
@@ -203,7 +209,9 @@ and rounded to the nearest integer, ties away from zero. No ties occur.
 --------
 
 Each lane takes R, G and B (12 bits each), Y, La and the active ``EXPONENT``
-(n) and ``SIGMA_OFFSET`` (c), and computes::
+(n) and ``SIGMA_OFFSET`` (c), and computes the following. The last step
+limits each channel to the output range that the frame's ``FULL_RANGE``
+selects (section 8.3)::
 
     La1  = max(La, 1)
     lY   = LOG2(Y)
@@ -230,11 +238,14 @@ Each lane takes R, G and B (12 bits each), Y, La and the active ``EXPONENT``
     Rr   = (1023 * qm + 1024) >> 11
     s    = p - 7                                     (5 to 29)
 
-    out_C = min(1023, (C * Rr + (1 << (s - 1))) >> s)      for C in R, G, B
+    v_C   = min(1023, (C * Rr + (1 << (s - 1))) >> s)      for C in R, G, B
+    out_C = max(4, min(1019, v_C))                          FULL_RANGE = 0
+    out_C = v_C                                             FULL_RANGE = 1
 
 D / Y equals (Y^n + sigma^n) / Y^n with log2 sigma = log2 La + c, so each
 output channel is 1023 C times the response over Y. The one divide per pixel,
-the reciprocal of D, serves all three channels.
+the reciprocal of D, serves all three channels. The range limit is applied in
+the output stage (``tmo_output``), after the lanes.
 
 ========================
 5 Pyramid and adaptation
@@ -460,6 +471,7 @@ Field            Use
 ``SIGMA_OFFSET`` offset c of log2 sigma (section 4.4)
 ``RATE_UP``      brightening rate code (section 5.5)
 ``RATE_DOWN``    darkening rate code (section 5.5)
+``FULL_RANGE``   output range of each channel (sections 4.4 and 8.3)
 ================ ===================================================
 
 A size change is a frame start at which the active ``WIDTH`` or ``HEIGHT``
@@ -475,6 +487,34 @@ that line boundary. Lines received after the H-th line of a frame are dropped,
 as are pixel beats that arrive after a reset before any start of frame. The
 stream rules that the design relies on are given in the Seabreeze-TMO
 Interface, section 3.3, and the legal ranges of W and H in section 4.1.
+
+8.3 Output range
+----------------
+
+``FULL_RANGE`` is 0 after a core reset, and every output channel then lies
+between 4 and 1019. With ``FULL_RANGE`` at 1 the output is the full 0 to
+1023, bit for bit as in release 1.1. The field enters the shadow registers
+with the rest of an accepted packet. Its active copy is loaded when the
+decoder reads the start of frame beat from the FIFO, a few cycles after the
+other fields become active at the frame announce. No configuration beat can
+be read between the two, so every frame sees one set of values.
+
+At the output the setting follows the frame. The output stage takes a
+frame's setting over with the frame's first beat and keeps it until the next
+first beat, so the beats of the earlier frame that are still in the pipeline
+keep the earlier setting, however short the blanking. The active copy must
+still hold the frame's value when that first beat reaches the output stage.
+The beat reaches the output port register 24 advancing cycles after the
+cycle in which it is read (section 2.2), and at most one beat is read in
+each cycle. A start of frame is only on the first beat of a line, and a line
+has at least 32 beats (W is at least 64), so at least 31 more beats are read
+before the next start of frame. That start of frame is therefore read only
+after the frame's first beat has passed the output stage.
+
+After a complete frame the next start of frame also waits for the grid flush
+(Seabreeze-TMO Interface, section 7.5). The beats of two frames therefore
+meet in the pipeline when the earlier frame is cut short, because such a
+frame has no flush (section 5.4).
 
 ==================
 9 Clocks and modes
@@ -652,10 +692,93 @@ unwritten.
 -------------------------
 
 When both resets are asserted, ``s_axis_tready`` falls at once through the
-stream reset, and the core reset proceeds as in section 10.3. The internal
-core reset clears the flush controller on both sides, so a flush that has
-started is abandoned and both pointers restart at zero. The two resets may be
-released in either order.
+stream reset. The core reset request is also held low by the synchronized
+stream reset, so the internal core reset asserts at once and does not wait
+for the quiet flag. The internal core reset clears the flush controller on
+both sides, so a flush that has started is abandoned and both pointers restart
+at zero. The two resets may be released in either order.
+
+Once the synchronized stream reset is released, the request is held only by
+the quiet flag of section 10.3. If the stream reset is released before the
+quiet flag reaches the core, the request is removed until the flag arrives,
+and the internal core reset can be released within that time. When the flag
+arrives the internal core reset asserts again at once. It is then released
+two ``core_clk`` edges after ``core_rst_n`` rises, as in section 10.3.
+
+The longest removal of the request for each order is listed below. Both
+clocks are at their nominal periods and each reset is held for at least its
+minimum of section 10.5. The 0.5 ns is the largest difference between the
+paths of the quiet flag and the request in the ss_100C_1v60 and ff_n40C_1v95
+timing of the release 1.1 layout, which also gives the pulse widths.
+
+=========================================== ============================= ======================================
+Order                                       Request removed for at most   Internal core reset in the removal
+=========================================== ============================= ======================================
+Both asserted together, stream reset        2 T_c + 0.5 ns (19.4 ns)      Pulse of 1.3 ns (0.4 ns at
+released first, each synchronizer taking                                  ff_n40C_1v95) after the ``core_clk``
+its input at the first edge after it                                      edge that brings the quiet flag
+As above, with ``core_rst_n`` taken one     T_s + 3 T_c + 0.5 ns          Released for one to three ``core_clk``
+stream edge late by                         (42.3 ns)                     edges
+``u_core_active_sync``
+Stream reset asserted up to 2 T_s before    2 T_s + 2 T_c + 0.5 ns        Released for up to three ``core_clk``
+the core reset and released at 2 T_s        (46.3 ns)                     edges
+Both held for at least 5 T_s + 4 T_c        not removed                   Stays asserted
+=========================================== ============================= ======================================
+
+In the first order the request spans two ``core_clk`` edges, and the second
+of them also brings the quiet flag. Both flags leave their stream registers
+at the same stream edge. The request reaches the core reset synchronizer at
+least 1.06 ns after the quiet flag reaches its own synchronizer (0.38 ns at
+ff_n40C_1v95), so the request is taken no earlier than the quiet flag, with a
+margin of about 0.1 ns at both corners after the setup and recovery windows
+of the two flops. The second stage then rises only at the edge that removes
+the request again, and the pulse ends before the next ``core_clk`` edge. The
+margin is smaller than the on-chip variation of the two paths, so a release
+for one ``core_clk`` edge cannot be excluded in this order either.
+
+Where the internal core reset is released inside a removal, the core starts
+from its reset state with ``s_axis_tready`` low and the FIFO empty, so no
+input reaches it. In the second and third orders of the table, registers with
+a reset can be clocked out of reset for up to three ``core_clk`` edges while
+the core is idle, but they stay at their reset values and no SRAM is written.
+The stream copy of the core reset can be released inside a removal as well,
+and the stream registers that it clears also stay at their reset values. At
+the end of a removal every register with a reset is cleared again, so no state
+is kept and the core at the release of ``core_rst_n`` is as after a core reset
+alone. Registers without a reset can change, but they hold no defined value
+after a reset in any case.
+
+The reset release test (``tests/reset_release_tb.sv``) runs the orders of the
+table on the routed netlist, with every cell given a delay of 1 ns, and
+observes the reset pin and output of every ``core_clk`` register with a
+reset. A pulse that no ``core_clk`` edge meets therefore shows as 1 ns wide.
+The test fails if an SRAM is written during the reset, or if a register that
+has left reset, or a stream register cleared by the stream copy, holds a
+value other than its reset value when ``core_rst_n`` is released. Its results
+on the netlists of releases 1.1 and 1.2, with 238 orders each, are listed
+below. The three registers that release 1.2 adds for ``FULL_RANGE`` are on
+the internal core reset and are among those observed.
+
+============================================= =========== ===========
+Result                                        Release 1.1 Release 1.2
+============================================= =========== ===========
+``core_clk`` registers observed               848         851
+Orders with an early release                  77          77
+Longest early release, in unit delays         29.3 ns     29.3 ns
+Most ``core_clk`` edges in one release        3           3
+Registers clocked out of reset                509         512
+Registers that kept a value                   0           0
+SRAM writes during the reset                  0           0
+Early releases of the stream copy             7           7
+Stream registers that kept a value (of 23)    0           0
+============================================= =========== ===========
+
+Because no register keeps a value, the release 1.2 layout is not changed for
+the early release. It is recorded for the next base-layer revision, in which
+a one-flop hold of the internal core reset is the intended fix. A
+``core_clk`` flop, set while the internal core reset is asserted and cleared
+while ``core_rst_n`` is high, keeps the request low until ``core_rst_n``
+rises, so the stream reset can no longer remove it.
 
 10.5 Minimum reset lengths
 --------------------------
@@ -978,9 +1101,13 @@ the surplus groups double up in the regions with the most logic.
 The spare area counts in the region budgets of section 12.3 and in the
 starting utilization of section 12.1. The project's spare coverage check
 reads each revision's final layout. It fails if a listed spare is missing,
-if an input is not driven by a tie cell or an output drives a load, and if a
-logic cell lies more than 150 um from the nearest group, in a straight line
-between centres, unless its region's budget has no room for one more group.
+if a free spare's input is not driven by a tie cell, if a used spare (one
+whose output drives a load) has an input without a driver or a flop with its
+clock or reset still tied, and if a logic cell lies more than 150 um from
+the nearest group, in a straight line between centres, unless its region's
+budget has no room for one more group. Once spares are used, it also reports,
+without failing, the coverage that the groups with a free spare of every kind
+still give.
 
 Both revisions hold 83 groups, 1,411 cells and 11,213 um2, which is 1.65% of
 rev A's 679,941 um2 of standard cells. Rev B's centre upper region stood at
@@ -1004,6 +1131,32 @@ east lower         10       85.8      38.9       11       91.4      35.8
 
 A fix in rev B's centre upper region reaches its five nearest groups within
 about 300 um, against about 200 um elsewhere.
+
+14.3 Use in release 1.2
+-----------------------
+
+Release 1.2's range limit (section 8.3) is the first fix made on the
+spares. It takes, in each revision, 3 flops and 166 gates: 84 two-input
+gates and 6 AND-OR-inverts that compare bits 9 to 2 of the six output
+channels, 18 muxes and XORs that form the limited bits, 10 cells that
+carry the setting from the decoder (four muxes, a NOR, an inverter and four
+buffers), and 48 inverters and buffers that drive the nets between the
+spares and the lanes. Each channel's gates lie in a window of three
+neighbouring groups, so that the weak spare outputs drive short nets.
+
+The output stage holds too few groups for this. The twelve groups within
+200 um of the lanes' output registers hold 132 gates in the fixed mix of
+section 14.1, against the patch's 166, and only 72 of them are NAND, NOR or
+three-input gates, against 91 needed. Three of the six
+windows therefore lie 340 to 485 um from their lane in rev A (335 to 595 um
+in rev B), and their 30 input bits and 9 outputs cross that distance on
+spare inverters. At ss_100C_1v60 the nets that remain too long
+for a spare's x1 or x2 output break the slew and capacitance limits, and
+the slowest patch paths miss setup (run record 21). A fix of this size at
+the output stage needs about 18 groups within 250 um of the lanes, one
+and a half times what the tiles of section 14.2 gave there; the plan counts
+logic per tile and does not weigh the units at which a late change is most
+likely.
 
 ===============
 15 Verification
@@ -1030,7 +1183,7 @@ Run                            Checks
 ``workload``                   frames of 256 x 64 at the full input rate with ``m_axis_tready``
                                high and a sharp bright and dark edge, the throughput figure and
                                the activity for power
-``backpressure`` (two seeds)   random ``m_axis_tready`` at several densities
+``backpressure`` (two seeds)   random ``m_axis_tready`` at several densities, both seeds in one run
 ``stall_sweep``                ``m_axis_tready`` low for 1, 2 and 3 cycles from each of 64
                                consecutive start cycles, then toggling every cycle
 ``config``                     packets between frames and during a frame, size changes down to
@@ -1045,7 +1198,18 @@ Run                            Checks
                                (section 10.5), started in each of 32 consecutive core cycles
 ``packet_reset``               each reset at each beat of a configuration packet
 ``reset_random`` (two seeds)   resets of random kind, time and length in random traffic
+``full_range``                 ``FULL_RANGE`` at 0 and 1 on pixels that give each of the codes 0
+                               to 4 and 1019 to 1023 before the limit, the setting changed at every
+                               frame with 0 to 4 idle cycles and under backpressure, frames cut
+                               short, discarded packets, and core and stream resets
 ============================== ====================================================================
+
+Sign-off takes at most twelve runs, so the two backpressure seeds share one
+run (``+seeds=2``). The ``full_range`` run counts each of the ten codes as
+the lanes produce it in each setting, and fails if one of the twenty counts
+is zero. Its pixels are chosen with the reference model for frames whose
+grid rows are all unwritten, where La is ``LA_DEFAULT``, and the testbench
+lists them.
 
 The workload run measures output pixels per microsecond from the first to the
 last output transfer of the second frame and must reach 148.4 Mpixel/s. RTL
@@ -1060,8 +1224,12 @@ FIFO read to the output port register, a four-state simulation in which no
 output is unknown after reset, a synchronizer test that checks the depth of
 every synchronizer of section 9.4, and, on the layout, the floorplan, region
 density and pin checks, the cut analysis, the slew at every SRAM input, the
-spare coverage check of section 14 and the pin comparison between the
-revisions.
+spare coverage check of section 14, the reset release test of section 10.4
+on the routed netlist (``make reset-release``, and ``make reset-release-bad``
+as its failing case) and the pin comparison between the revisions. A mutant
+script for the output range logic (``tests/full_range_mutants.sh``) applies
+each of its ten mutants to a copy of the RTL and runs the ``full_range`` run
+on it. It fails when a mutant survives or does not apply.
 
 The SRAM views are typical only and characterized at input slews up to 0.04
 ns. Every SRAM input is designed to a slew of 0.5 ns at ss, which the SRAM
@@ -1087,3 +1255,10 @@ targets.
 The spine floorplan of section 12 came after RTL freeze and changed no RTL.
 Rev B was made from rev A's final database with no patch to the RTL or the
 tests, so both revisions carry the frozen RTL.
+
+Release 1.2's change is the patch ``eco/full_range.patch`` to the RTL, the
+model and the testbench, which ``make eco-src`` applies to a copy; the
+frozen RTL in ``rtl/`` stays release 1.1's and rebuilds its databases. RTL
+freeze of release 1.2 is declared at commit 636eb6a, which holds the patch.
+Release 1.2 is not signed off: its patch misses setup and the slew and
+capacitance limits at ss_100C_1v60 (section 14.3).
