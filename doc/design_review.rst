@@ -317,6 +317,7 @@ A review of the work that had landed by run 8 found the cases listed below.
        targets and fails unless the stage finds and repairs exactly those,
        and ``make final``, which runs the stage.
 
+=======================
 5 Review of release 1.0
 =======================
 
@@ -428,3 +429,63 @@ listed below.
        one. The README says so.
      - ``make equiv-layout`` in ``make test``, run record 18, section
        "Equivalence".
+
+=======================
+6 Review of release 1.1
+=======================
+
+A review of release 1.1, before the range limit of release 1.2 was made on
+the spare cells, found the cases listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The spare stage read ``3_3_place_gp.odb`` and wrote its result back
+       to the same file, so the global placement's database was lost and
+       the stage run again alone read its own output.
+     - low
+     - The stage writes ``3_3_spares.odb``, and repair reads it through
+       ``flow/place_repair.tcl``. ``make place-spares`` and ``make
+       place-repair`` run either step again alone. Both revisions rebuilt
+       with the change gave final databases, DEF and GDS with the SHA-256
+       sums of release 1.1's manifests. Run again alone, rev A's stage found
+       no group in its input and wrote the same databases.
+     - Run 22 (run record 19), with the SHA-256 table and the rerun of both
+       steps on each revision.
+   * - R4-2
+     - With both resets low, a stream reset released before the quiet flag
+       reaches the core removes the core reset request until the flag
+       arrives, so the internal core reset can be released for a moment at
+       power-up.
+     - medium
+     - The specification, section 10.4, bounds the removal from the clock
+       periods (2 T_c + 0.5 ns with both resets asserted together, up to
+       2 T_s + 2 T_c + 0.5 ns with the stream reset first) and states that
+       registers can leave reset for up to three ``core_clk`` edges while
+       the core is idle, but keep no value and write no SRAM. No register
+       kept a value on the netlists of releases 1.1 and 1.2, so the layout
+       is not changed. The early release is recorded for the next
+       base-layer revision, with a one-flop hold of the internal core reset
+       as the intended fix.
+     - ``make reset-release`` in ``make test`` and ``make signoff`` (PASS on
+       both releases, 238 orders, 77 with an early release),
+       ``make reset-release-bad`` in ``make test`` (bypassed synchronizer,
+       one register keeps a value), run 23 (run record 20).
+   * - R4-3
+     - Rev B's clock latency stayed 0.41 ns above rev A's (3.94 against
+       3.53 ns at ss, run 20), against the 0.3 ns asked for, and the ECO
+       could lengthen either tree.
+     - medium
+     - Still open. The patch joins its three spare flops to existing
+       leaves, and the router moved some clock tree branches by a track.
+       Rev A's latency is 3.534 ns after the patch against 3.531 ns
+       before, and rev B's 3.952 ns against 3.945 ns.
+     - Runs 25 and 27 (run record 21), ``clock_latency_ns`` of each
+       sign-off report.

@@ -39,6 +39,15 @@ not reached or the figure was not measured.
                             PASS (clean clone)                                +0.094
    21   2be5327             release, both PASS     +0.099, +0.288   0         +0.104,    --              0    --             `r18_release_1_1.rst`_
                                                                               +0.094
+   22   489d2f9             GDS, spare stage's     +0.099, +0.288   0         --         --              0    54.8%, 59.5%   `r19_spare_stage_database.rst`_
+                            own database
+   23   --                  reset release test     --               --        --         --              --   --             `r20_reset_release.rst`_
+   24   4cee20a to ae867bb  patch trials, rev A    -13.32 to -3.21  --        --         --              0    --             `r21_full_range_patch.rst`_
+   25   ae867bb             sign-off, patch,       -3.205           -68.05    +0.105     --              0    54.8%          `r21_full_range_patch.rst`_
+                            slack and slew open
+   26   ae867bb             rev B patch, netlist   --               --        --         --              0    59.5%          `r21_full_range_patch.rst`_
+                            held to rev A's
+   27   ae867bb             rev B sign-off, patch  -7.302           -221.2    +0.093     --              0    59.5%          `r21_full_range_patch.rst`_
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -56,6 +65,9 @@ not reached or the figure was not measured.
 .. _r16_spare_cells.rst: r16_spare_cells.rst
 .. _r17_mutant_survivors.rst: r17_mutant_survivors.rst
 .. _r18_release_1_1.rst: r18_release_1_1.rst
+.. _r19_spare_stage_database.rst: r19_spare_stage_database.rst
+.. _r20_reset_release.rst: r20_reset_release.rst
+.. _r21_full_range_patch.rst: r21_full_range_patch.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off runs are
