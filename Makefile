@@ -62,7 +62,8 @@ test:
 	scripts/run_tests.sh function eco-latency latency-bad eco-xcheck xcheck-bad sync-depth sync-depth-bad \
 	  eco-mutants eco-mutants-bad place check-floorplan check-regions check-regions-bad pin-report pin-report-bad \
 	  early final patch spare-coverage spare-coverage-bad spare-used-bad routed routed-sram-slew \
-	  cut-analysis cut-analysis-bad compare-pins-selftest compare-pins-bad revb-final revb-base-compare-pins \
+	  cut-analysis cut-analysis-bad compare-pins-selftest compare-pins-bad revb-final revb-patch revb-compare-pins \
+	  revb-spare-coverage revb-netlist revb-scan-sim \
 	  scan-sim scan-sim-broken reset-release reset-release-bad equiv-synth eco-equiv equiv-bad \
 	  mutant-proofs mutant-proofs-bad
 

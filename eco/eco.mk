@@ -16,7 +16,7 @@ ECO_WORK    = $(ECO_DIR)/flow/seabreeze_tmo
 ECO_NETLIST = $(ECO_WORK)/results/1_synth.v
 ECO_RTL     = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-latency eco-xcheck eco-mutants eco-mutants-bad eco-equiv patch revb-patch revb-netlist revb-base-compare-pins FORCE
+.PHONY: eco-src eco-synth eco-latency eco-xcheck eco-mutants eco-mutants-bad eco-equiv patch revb-patch revb-netlist FORCE
 
 # ---------------------------------------------------------------------------
 # Patched sources
@@ -136,7 +136,3 @@ revb-patch: revb-final $(REVA_WORK)/patch.done
 revb-netlist:
 	signoff run signoff/seabreeze_tmo_revb_netlist.toml --only frozen -j 4 --out $(BUILD)/signoff/revb_netlist
 
-# The two revisions' release 1.1 layouts, whose pins the patch keeps
-revb-base-compare-pins:
-	$(MAKE) --no-print-directory compare-pins REVA_DEF=$(FLOW_RESULTS)/$(BASE_STAGE).def \
-	  REVB_DEF=$(REVB_WORK)/results/$(BASE_STAGE).def
