@@ -89,10 +89,17 @@ Channel  Rev A groups          A from lane    Rev B groups          B from lane
 5        61, 62, 71            484.7 um       48, 52, 57            507.2 um
 ======== ===================== ============== ===================== ==============
 
-Twelve groups of rev A lie within 200 um of the lanes' output registers.
-They hold 72 NAND, NOR and three-input gates against the 91 that the
-compare needs, so three windows lie 340 to 485 um away. This is a finding
-on the spare plan, recorded in the specification, section 14.3.
+Before the patch was written, nine groups of rev A lay within 150 um of the
+lanes' output registers (six by lane 0, three by lane 1), with 99 gates in
+all and 54 NAND, NOR or three-input gates, and twelve lay within 200 um,
+with 72 such gates, against the 91 that the compare needs. Three windows
+therefore lie 340 to 485 um away. This is a finding on the spare plan,
+recorded in the specification, section 14.3.
+
+The active setting is loaded with the start of frame read, not with the
+frame announce that loads the decoder's other fields, so the announce net
+that ends rev A's worst path of release 1.1 (``u_pyramid.u_reduce2.out_valid``
+to ``u_decoder.cfg_height``) gets no new load.
 
 After the patch the spare coverage check passes on both revisions with
 the free spares as before. The patch leaves 62 of the 83 groups with a free
@@ -178,6 +185,31 @@ The patch touched 316 nets, which were routed again. The router moved
 another 864 nets by a track or so to make way, among them branches of the
 lanes' clock trees; holding them dont_touch had no effect. Routing of the
 changed nets alone was therefore not met. The clock latency moved by 3 ps.
+Compared layer by layer in the two DEFs, the nets whose wires changed and
+the wire that they gained are listed below; via4 and met5 are unchanged.
+
+======== ============== ================ ============== ================
+Layer    Rev A nets     Rev A wire um    Rev B nets     Rev B wire um
+======== ============== ================ ============== ================
+met1     959            +10,954          1,491          +13,138
+met2     944            +8,492           1,408          +16,735
+met3     537            +17,085          885            +20,411
+met4     304            +8,790           564            +17,339
+======== ============== ================ ============== ================
+
+The worst paths that end on the patch are listed below, from sign-off's
+timing (setup at ss) and from the project's own timing of the same
+databases with sign-off's parasitics and 5% OCV (ff).
+
+========================== ============================== ========= =========
+Check                      Path                           Rev A     Rev B
+========================== ============================== ========= =========
+Setup at ss_100C_1v60      active setting's spare flop    -3.205    -7.302
+                           to ``m_axis_tdata[20]``
+Setup at ff_n40C_1v95      lanes to the port register     +3.705    +3.954
+Hold at ff_n40C_1v95       into the port register and     +0.226    +0.243
+                           the skid entry
+========================== ============================== ========= =========
 
 Rev B (runs 26 and 27)
 ======================
