@@ -136,3 +136,8 @@ revb-patch: revb-final $(REVA_WORK)/patch.done
 revb-netlist:
 	signoff run signoff/seabreeze_tmo_revb_netlist.toml --only frozen -j 4 --out $(BUILD)/signoff/revb_netlist
 
+
+# Sign-off reads the patched design description in every run, the ECO
+# stage's parasitics of release 1.1 included.
+$(ECO_SPEFS) revb-netlist early routed: $(ECO_DESIGN)
+revb-signoff-run: $(ECO_NETLIST)
