@@ -48,6 +48,8 @@ not reached or the figure was not measured.
    26   ae867bb             rev B patch, netlist   --               --        --         --              0    59.5%          `r21_full_range_patch.rst`_
                             held to rev A's
    27   ae867bb             rev B sign-off, patch  -7.302           -221.2    +0.093     --              0    59.5%          `r21_full_range_patch.rst`_
+   28   66d2906             make signoff, both     -3.205, -7.302   --        +0.105,    --              0    54.8%, 59.5%   `r21_full_range_patch.rst`_
+                            OPEN (clean clone)                                +0.093
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst

@@ -248,9 +248,28 @@ The patch lengthens neither tree by more than 7 ps: rev A's clock latency
 is 3.534 ns against 3.531 ns, and rev B's 3.952 ns against 3.945 ns, so rev
 B stays 0.42 ns above rev A (review case R4-3).
 
+Clean clone (run 28)
+====================
+
+``make signoff`` on a clean clone of commit 66d2906 took 86 minutes on 15
+cores, beside a CI run of the landing test on another clone. It rebuilt
+release 1.1's layouts, both patches and the patched sources, and ended
+``27 passed, 0 failed``, with these verdicts::
+
+    SIGNOFF OPEN seabreeze_tmo (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF OPEN seabreeze_tmo_revb (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+The ``lock`` check has no locked limits beside a clone to compare with, and
+``record`` is not applicable in a recording run; both passed in the work
+area. The patched DEF, database and GDS of rev A and the DEF of rev B are
+byte for byte those of runs 25 and 27, and rev B's release 1.1 database
+equals its manifest. The figures equal those above, and ``runs/signoff.csv``
+holds this run's. The landing test on a clean clone of commit 45431e0 gave
+``42 passed, 0 failed`` in 62 minutes, rev B's patch stage included.
+
 Not checked
 ===========
 
 The early release of the core reset (run record 20) is unchanged by the
-patch. ``make signoff`` was not run on a clean clone of release 1.2, and
-``signoff run --release`` was not run, since release 1.2 is not signed off.
+patch. ``signoff run --release`` was not run, and no hand-off package of
+release 1.2 was made, since release 1.2 is not signed off.

@@ -8,11 +8,11 @@ seabreeze_tmo,exceptions,16
 seabreeze_tmo,hold_slack_ns,0.10455
 seabreeze_tmo,max_delays_ns,9.434
 seabreeze_tmo,period_ns,9.434
-seabreeze_tmo,power_mw,188.443
+seabreeze_tmo,power_mw,188.963
 seabreeze_tmo,setup_slack_ns,-3.20489
 seabreeze_tmo,synth_cells,46380
-seabreeze_tmo,timed_endpoints,61638
-seabreeze_tmo,wire_length_um,2.88404e+06
+seabreeze_tmo,timed_endpoints,61656
+seabreeze_tmo,wire_length_um,2.92936e+06
 seabreeze_tmo_revb,bench_mpixel_per_s,148.65
 seabreeze_tmo_revb,cell_area_um2,689125
 seabreeze_tmo_revb,core_area_um2,2.31915e+06
