@@ -220,7 +220,8 @@ The folders of a package are listed below.
 =========== =================================================================
 Folder      Contents
 =========== =================================================================
-layout      the routed database of stage 7_eco in the router's own format,
+layout      the routed database of the final stage (7_eco at release 1.1,
+            8_patch from release 1.2) in the router's own format,
             the same layout as DEF for other tools, and the GDS
 views       the abstract LEF, both netlists, Liberty and SPEF at
             ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of the
