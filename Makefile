@@ -59,8 +59,8 @@ routed-sram-slew:
 	$(MAKE) --no-print-directory sram-slew sram-slew-bad SLEW_PARASITICS=$(BUILD)/signoff/routed/parasitics
 
 test:
-	scripts/run_tests.sh function eco-latency latency-bad eco-xcheck xcheck-bad sync-depth sync-depth-bad \
-	  eco-mutants eco-mutants-bad place check-floorplan check-regions check-regions-bad pin-report pin-report-bad \
+	scripts/run_tests.sh function eco-latency latency-bad eco-xcheck xcheck-bad eco-setting-check eco-setting-check-bad \
+	  sync-depth sync-depth-bad eco-mutants eco-mutants-bad place check-floorplan check-regions check-regions-bad pin-report pin-report-bad \
 	  early final patch spare-coverage spare-coverage-bad spare-used-bad routed routed-sram-slew \
 	  cut-analysis cut-analysis-bad compare-pins-selftest compare-pins-bad revb-final revb-patch revb-compare-pins \
 	  revb-spare-coverage revb-netlist revb-scan-sim \
@@ -74,7 +74,7 @@ test:
 # sign-off runs write their figures to runs/signoff.csv, which a release
 # run then compares with.
 signoff:
-	scripts/run_tests.sh final patch signoff-run eco-latency eco-xcheck eco-mutants sync-depth scan-sim reset-release \
+	scripts/run_tests.sh final patch signoff-run eco-latency eco-xcheck eco-setting-check eco-mutants sync-depth scan-sim reset-release \
 	  eco-equiv check-floorplan check-regions pin-report cut-analysis sram-slew spare-coverage revb-final revb-patch \
 	  revb-signoff-run revb-netlist revb-check-floorplan revb-check-regions revb-compare-pins revb-sram-slew \
 	  revb-cut-analysis revb-scan-sim revb-spare-coverage

@@ -16,7 +16,7 @@ ECO_WORK    = $(ECO_DIR)/flow/seabreeze_tmo
 ECO_NETLIST = $(ECO_WORK)/results/1_synth.v
 ECO_RTL     = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-latency eco-xcheck eco-mutants eco-mutants-bad eco-equiv patch revb-patch revb-netlist FORCE
+.PHONY: eco-src eco-synth eco-latency eco-xcheck eco-setting-check eco-setting-check-bad eco-mutants eco-mutants-bad eco-equiv patch revb-patch revb-netlist FORCE
 
 # ---------------------------------------------------------------------------
 # Patched sources
@@ -50,6 +50,10 @@ $(ECO_NETLIST): $(ECO_DESIGN)
 # The latency and four-state reset tests run in the copy, on its RTL.
 eco-latency eco-xcheck: eco-%: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tools/$(if $(filter latency,$*),sim,xcheck).mk BUILD=build $*
+
+# The output range setting check on every bench run, and its bad case
+eco-setting-check eco-setting-check-bad: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tools/eco_sim.mk BUILD=build $@
 
 # The layout's netlist against the patched RTL, with the reference and the
 # synthesis stages made from the copy. The inner call must not remake the
