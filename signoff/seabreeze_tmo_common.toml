@@ -9,7 +9,7 @@
 # ---------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/seabreeze_tmo_func.sdc"]
+sdc  = ["constraints/seabreeze_tmo_func.sdc", "constraints/seabreeze_tmo_range.sdc"]
 
 [[mode]]
 name = "shift"
