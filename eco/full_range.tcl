@@ -41,6 +41,11 @@ proc distance {a b} {
   return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
+# Wires run in x and y, so choices are made on the Manhattan distance.
+proc way {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 proc find_register {name} {
   global block
   set inst [$block findInst $name]
@@ -117,12 +122,26 @@ foreach inst [$block getInsts] {
 }
 set used [dict create]
 
+set group_centres [dict create]
+dict for {kind entries} $spares {
+  foreach entry $entries {
+    lassign $entry inst group place
+    dict lappend group_centres $group $place
+  }
+}
+dict for {group places} $group_centres {
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+  dict set group_centres $group [list $x $y]
+}
+
 # Rev B takes the same spare flops as rev A, so that the registers keep
 # their names in both revisions, and joins them to the chains in front of
 # the same registers. Its gates are its own nearest spares, since its
 # groups were placed again with the logic.
 set plan [dict create]
 set plan_chain [dict create]
+set plan_far [dict create]
 if {[info exists ::env(PATCH_PLAN)] && $::env(PATCH_PLAN) ne ""} {
   set plan_file [open $::env(PATCH_PLAN)]
   while {[gets $plan_file line] >= 0} {
@@ -130,6 +149,8 @@ if {[info exists ::env(PATCH_PLAN)] && $::env(PATCH_PLAN) ne ""} {
       dict set plan [lindex $line 1] [lindex $line 3]
     } elseif {[lindex $line 0] eq "flop"} {
       dict set plan_chain [lindex $line 1] [lindex $line 13]
+    } elseif {[lindex $line 0] eq "far"} {
+      dict set plan_far [lindex $line 1] [lindex $line 2]
     }
   }
   close $plan_file
@@ -180,6 +201,12 @@ proc place_gate {name function anchor inputs {output ""} {window {}}} {
   foreach implementation [dict get $implementations $function] {
     lassign $implementation kind pins ties
     set penalty [expr {[llength $ties] > 0 ? $substitute_cost : 0.0}]
+
+    # A NAND for an inverter has a quarter of the drive of inv_2, and
+    # inverters drive the long nets.
+    if {$function eq "inv" && $kind ne "inv"} {
+      set penalty 200.0
+    }
     if {![dict exists $spares $kind]} {
       continue
     }
@@ -194,7 +221,12 @@ proc place_gate {name function anchor inputs {output ""} {window {}}} {
       if {$window ne {} && $group ni $window} {
         continue
       }
-      set cost [expr {[distance $place $anchor] + $penalty}]
+      if {[llength [lindex $anchor 0]] == 2} {
+        lassign $anchor near toward
+        set cost [expr {1.5 * [way $place $near] + [way $place $toward] + $penalty}]
+      } else {
+        set cost [expr {[way $place $anchor] + $penalty}]
+      }
       if {$cost < $best_cost} {
         set best_cost $cost
         set best [list $inst $group $place $implementation]
@@ -230,8 +262,9 @@ proc place_gate {name function anchor inputs {output ""} {window {}}} {
   }
   [$inst findITerm $output_pin] connect $output
   touch $output
+  set near [expr {[llength [lindex $anchor 0]] == 2 ? [lindex $anchor 0] : $anchor}]
   note gate $name $function [$inst getName] group $group \
-    [format "at %.1f %.1f" {*}$place] [format "anchor %.1f %.1f distance %.1f" {*}$anchor [distance $place $anchor]]
+    [format "at %.1f %.1f" {*}$place] [format "anchor %.1f %.1f distance %.1f" {*}$near [distance $place $near]]
   return $output
 }
 
@@ -290,10 +323,17 @@ set pix_sof  [find_register {u_decoder.pix_sof$_DFFE_PN0P_}]
 set sof_read [pin_net [[driver_of [pin_net $pix_sof D]] getInst] B1]
 
 set decoder_anchor [centre $pix_sof]
+
+# Both revisions take the same spare flops, so their groups are chosen for
+# both. Group 27 lies 283 um from rev A's decoder and 200 um from rev B's,
+# where the groups nearest either decoder lie 780 um or more from the other.
+# The muxes in front of them sit beside them.
+set decoder_flops {027}
+set flop_anchor [dict get $group_centres 027]
 set shadow_q_net [new_net eco_shadow_full_range]
 set active_q_net [new_net eco_cfg_full_range]
-set shadow_d [place_gate shadow_next mux2 $decoder_anchor [list $shadow_hold $beat_bit16 $shadow_q_net]]
-set active_d [place_gate active_next mux2 $decoder_anchor [list $sof_read $active_q_net $shadow_q_net]]
+set shadow_d [place_gate shadow_next mux2 $flop_anchor [list $shadow_hold $beat_bit16 $shadow_q_net]]
+set active_d [place_gate active_next mux2 $flop_anchor [list $sof_read $active_q_net $shadow_q_net]]
 
 note nets shadow_hold [$shadow_hold getName] beat_bit16 [$beat_bit16 getName] sof_read [$sof_read getName]
 
@@ -328,9 +368,9 @@ foreach row $chain_rows {
   }
 }
 
-proc place_flop {name anchor d_net q_net reference} {
+proc place_flop {name anchor d_net q_net reference window} {
   global leaf_nets leaf_rows chain_rows block
-  place_gate $name flop $anchor [list $d_net] $q_net
+  place_gate $name flop $anchor [list $d_net] $q_net $window
   set flop [[driver_of $q_net] getInst]
   set place [centre $flop]
 
@@ -402,24 +442,23 @@ proc place_flop {name anchor d_net q_net reference} {
     chain $chain position $position before $next_name [format "%.1f um" $next_distance]
 }
 
-place_flop shadow_full_range $decoder_anchor $shadow_d $shadow_q_net $pix_sof
-place_flop cfg_full_range $decoder_anchor $active_d $active_q_net $pix_sof
+place_flop shadow_full_range $flop_anchor $shadow_d $shadow_q_net $pix_sof $decoder_flops
+place_flop cfg_full_range $flop_anchor $active_d $active_q_net $pix_sof $decoder_flops
 
 # ---------------------------------------------------------------------------
 # Active setting across the die
 # ---------------------------------------------------------------------------
 # The decoder lies about 1 mm west of the output stage. Two spare buffers
-# on the way keep the slew of the active setting within its limit.
+# on the way keep the slew of the active setting within its limit. The
+# last net carries the multicycle exception of the setting (constraints of
+# release 1.2), so it keeps its name.
 set output_anchor [centre $skid(64)]
+set active_start [centre [[driver_of $active_q_net] getInst]]
 set route_points [list \
-  [list [expr {[lindex $decoder_anchor 0] * 2 / 3.0 + [lindex $output_anchor 0] / 3.0}] [expr {[lindex $decoder_anchor 1] * 2 / 3.0 + [lindex $output_anchor 1] / 3.0}]] \
-  [list [expr {[lindex $decoder_anchor 0] / 3.0 + [lindex $output_anchor 0] * 2 / 3.0}] [expr {[lindex $decoder_anchor 1] / 3.0 + [lindex $output_anchor 1] * 2 / 3.0}]]]
-set active_far $active_q_net
-set hop 0
-foreach point $route_points {
-  incr hop
-  set active_far [place_gate "active_hop$hop" buf $point [list $active_far]]
-}
+  [list [expr {[lindex $active_start 0] * 2 / 3.0 + [lindex $output_anchor 0] / 3.0}] [expr {[lindex $active_start 1] * 2 / 3.0 + [lindex $output_anchor 1] / 3.0}]] \
+  [list [expr {[lindex $active_start 0] / 3.0 + [lindex $output_anchor 0] * 2 / 3.0}] [expr {[lindex $active_start 1] / 3.0 + [lindex $output_anchor 1] * 2 / 3.0}]]]
+set active_far [place_gate active_hop1 buf [lindex $route_points 0] [list $active_q_net]]
+set active_far [place_gate active_hop2 buf [lindex $route_points 1] [list $active_far] [new_net eco_active_far]]
 
 # ---------------------------------------------------------------------------
 # Channel limits
@@ -466,6 +505,21 @@ for {set channel 0} {$channel < 6} {incr channel} {
     lappend nets $d($channel,$j)
   }
   set channel_anchor($channel) [anchor_of $nets]
+
+  # Loads of the bits that change, in the output stage
+  set xs {}
+  set ys {}
+  foreach j {0 1 2} {
+    foreach iterm [$d($channel,$j) getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+        continue
+      }
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set load_anchor($channel) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 set lane0_anchor [anchor_of [list $d(0,0) $d(1,0) $d(2,0)]]
@@ -474,48 +528,83 @@ set lane1_anchor [anchor_of [list $d(3,0) $d(4,0) $d(5,0)]]
 # ---------------------------------------------------------------------------
 # Channel windows
 # ---------------------------------------------------------------------------
-# Each channel is built in a window of three groups: the free group nearest
-# its lane's output registers, and the two groups nearest that one. Lane 1
-# takes two windows first, since no group lies east of it, and the lanes
-# then take turns. Inside a
-# window the spares' weak outputs drive short nets, and only inverters,
-# buffers and muxes drive the way to and from the output stage.
-set group_centres [dict create]
-dict for {kind entries} $spares {
-  foreach entry $entries {
-    lassign $entry inst group place
-    dict lappend group_centres $group $place
-  }
-}
-dict for {group places} $group_centres {
-  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
-  dict set group_centres $group [list $x $y]
-}
+# Each channel is built in a window of three groups: the free group with
+# the shortest way from its lane's registers to the loads of its changed
+# bits, and the two groups nearest that one. Inside a window the spares'
+# weak outputs drive short nets, and only inverters, buffers and muxes
+# drive the way to and from the output stage.
 
-proc nearest_groups {point count taken} {
+proc nearest_groups {point count taken {back {}}} {
   global group_centres
   set ranked {}
   dict for {group centre} $group_centres {
     if {$group ni $taken} {
-      lappend ranked [list $group [distance $centre $point]]
+      set cost [way $centre $point]
+      if {$back ne {}} {
+        set cost [expr {$cost + [way $centre $back]}]
+      }
+      lappend ranked [list $group $cost]
     }
   }
   return [lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] { lindex $entry 0 }]
 }
 
-set order {3 4 0 5 1 2}
-set taken {}
+# Windows are taken channel by channel, and the order that gives the
+# shortest longest way (lane registers, window, loads) of the 720 is kept.
+proc build_windows {order} {
+  global channel_anchor load_anchor group_centres
+  set taken {}
+  set windows {}
+  set worst 0.0
+  set total 0.0
+  foreach channel $order {
+    set seed [nearest_groups $channel_anchor($channel) 1 $taken $load_anchor($channel)]
+    lappend taken $seed
+    set groups [concat $seed [nearest_groups [dict get $group_centres $seed] 2 $taken]]
+    lappend taken {*}[lrange $groups 1 end]
+    set xs [lmap group $groups { lindex [dict get $group_centres $group] 0 }]
+    set ys [lmap group $groups { lindex [dict get $group_centres $group] 1 }]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / 3.0}] [expr {[tcl::mathop::+ {*}$ys] / 3.0}]]
+    set cost [expr {[way $channel_anchor($channel) $centre] + [way $centre $load_anchor($channel)]}]
+    foreach group $groups {
+      set cost [expr {$cost + [way [dict get $group_centres $group] $centre]}]
+    }
+    dict set windows $channel [list $groups $centre $cost]
+    set worst [expr {max($worst, $cost)}]
+    set total [expr {$total + $cost}]
+  }
+  return [list $worst $total $windows]
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set found {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend found [concat $item $rest]
+    }
+  }
+  return $found
+}
+
+set best_windows {}
+foreach candidate [permutations {0 1 2 3 4 5}] {
+  set built [build_windows $candidate]
+  if {$best_windows eq {} || [lindex $built 0] < [lindex $best_windows 0] ||
+      ([lindex $built 0] == [lindex $best_windows 0] && [lindex $built 1] < [lindex $best_windows 1])} {
+    set best_windows $built
+    set order $candidate
+  }
+}
+note order $order [format "longest way %.1f um, all %.1f um" {*}[lrange $best_windows 0 1]]
+
 foreach channel $order {
-  set seed [nearest_groups $channel_anchor($channel) 1 $taken]
-  lappend taken $seed
-  set window($channel) [concat $seed [nearest_groups [dict get $group_centres $seed] 2 $taken]]
-  lappend taken {*}[lrange $window($channel) 1 end]
-  set xs [lmap group $window($channel) { lindex [dict get $group_centres $group] 0 }]
-  set ys [lmap group $window($channel) { lindex [dict get $group_centres $group] 1 }]
-  set window_centre($channel) [list [expr {[tcl::mathop::+ {*}$xs] / 3.0}] [expr {[tcl::mathop::+ {*}$ys] / 3.0}]]
-  note window $channel groups $window($channel) [format "centre %.1f %.1f, %.1f um from the lane's registers" \
-    {*}$window_centre($channel) [distance $window_centre($channel) $channel_anchor($channel)]]
+  lassign [dict get [lindex $best_windows 2] $channel] window($channel) window_centre($channel)
+  note window $channel groups $window($channel) [format "centre %.1f %.1f, %.1f um from the lane's registers, %.1f um from the loads" \
+    {*}$window_centre($channel) [distance $window_centre($channel) $channel_anchor($channel)] \
+    [distance $window_centre($channel) $load_anchor($channel)]]
 
   # The group nearest the other two takes the end of the compare.
   set best_sum 1e30
@@ -539,11 +628,12 @@ foreach channel $order {
 # limit to the three output gates.
 #
 # A window further than far_window from its lane's registers gets all ten
-# bits inverted by spare inverters on the way, nearer the registers, since
-# a lane register cannot drive the way alone, and sends its outputs back through a spare
-# inverter each, which restores their sense. The compare reads all ones or
-# all zeros alike, and the muxes pass the inverted bits, so the gates are
-# the same in both cases.
+# bits inverted by spare inverters near the registers, and sends its
+# outputs back through a spare inverter each, which restores their sense.
+# The compare reads all ones or all zeros alike, and the muxes pass the
+# inverted bits, so the gates are the same in both cases. Rev B's netlist
+# must equal rev A's apart from buffering, so rev B takes rev A's choice of
+# far channels.
 set far_window 250.0
 set in_full    [new_net eco_beat_setting]
 set setting(0) [new_net eco_setting_lane0]
@@ -575,7 +665,12 @@ for {set channel 0} {$channel < 6} {incr channel} {
     set label [lindex $step 0]
     set gate_net($channel,$label) [new_net "eco_ch${channel}_$label"]
   }
-  set far($channel) [expr {[distance $window_centre($channel) $channel_anchor($channel)] > $far_window}]
+  if {[dict exists $plan_far $channel]} {
+    set far($channel) [dict get $plan_far $channel]
+  } else {
+    set far($channel) [expr {[distance $window_centre($channel) $channel_anchor($channel)] > $far_window}]
+  }
+  note far $channel $far($channel)
   for {set j 0} {$j < 10} {incr j} {
     if {$far($channel)} {
       set compared($channel,$j) [new_net "eco_ch${channel}_bit$j"]
@@ -625,7 +720,9 @@ place_gate beat_setting mux2 $lane0_anchor [list $in_sof_net $lane_q_net $active
 set in_idle      [place_gate beat_idle inv $lane0_anchor [list $in_valid_net]]
 set beat_leaves  [place_gate beat_leaves nor2 $lane0_anchor [list $in_idle $skid_valid_net]]
 set lane_d       [place_gate lane_setting_next mux2 $lane0_anchor [list $beat_leaves $lane_q_net $in_full]]
-place_flop lane_full_range $lane0_anchor $lane_d $lane_q_net $skid_valid
+# Group 66 lies 169 um (rev A) and 138 um (rev B) from the middle of lane 0
+# and the output stage.
+place_flop lane_full_range $lane0_anchor $lane_d $lane_q_net $skid_valid {066}
 
 # Each lane's buffer sits in the middle of its windows.
 foreach lane {0 1} {
@@ -652,12 +749,31 @@ foreach channel $order {
     set restored($channel,$j) [place_gate "ch${channel}_restore$j" inv [dict get $group_centres $home($j)] \
       [list $gate_net($channel,mux$j)] "" [list $home($j)]]
   }
-  for {set j 0} {$j < 10} {incr j} {
-    lassign [centre [[driver_of $d($channel,$j)] getInst]] x y
-    lassign $window_centre($channel) wx wy
-    set on_way [list [expr {$x + 0.3 * ($wx - $x)}] [expr {$y + 0.3 * ($wy - $y)}]]
-    place_gate "ch${channel}_invert$j" inv $on_way [list $d($channel,$j)] $compared($channel,$j)
+}
+
+# The lane registers drive little wire in release 1.1, so each one can take
+# an input inverter within about 160 um. There are fewer such inverters
+# than far bits: the compared bits d9..d2 take them first, the farthest
+# window first, and d1 and d0 last.
+set far_channels [lsort -real -decreasing -index 1 [lmap channel $order {
+  if {!$far($channel)} continue
+  list $channel [way $window_centre($channel) $channel_anchor($channel)]
+}]]
+set far_bits {}
+foreach j {9 8 7 6 5 4 3 2 1 0} {
+  foreach entry $far_channels {
+    lappend far_bits [list [lindex $entry 0] $j]
   }
+}
+foreach entry $far_bits {
+  lassign $entry channel j
+  set register [centre [[driver_of $d($channel,$j)] getInst]]
+  set reach [dict keys [dict filter $group_centres script {group centre} { expr {[way $centre $register] < 160.0} }]]
+  if {$reach eq {}} {
+    set reach {none}
+  }
+  place_gate "ch${channel}_invert$j" inv [list $register $window_centre($channel)] [list $d($channel,$j)] \
+    $compared($channel,$j) $reach
 }
 # The limited bits take over the lanes' loads in the output stage: the skid
 # entry's D pin and the port register's select, or the buffer in front of
@@ -666,6 +782,251 @@ for {set channel 0} {$channel < 6} {incr channel} {
   foreach j {0 1 2} {
     set moved [move_loads $d($channel,$j) $restored($channel,$j)]
     note bit [expr {$channel * 10 + $j}] from [$d($channel,$j) getName] to [$restored($channel,$j) getName] loads $moved
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Repeaters on long nets
+# ---------------------------------------------------------------------------
+# Each changed net is estimated from its pins' half perimeter at 0.32 fF/um,
+# the upper tenth of sign-off's extraction of the first patch, and 3 fF a
+# pin. A net above two thirds of its driver's limit at ss_100C_1v60 gets a
+# spare buffer, or two spare inverters of one group, that takes the loads
+# nearer to it than to the driver. The worst net is split first, and the
+# repeater is the spare that leaves the lower of the two loads largest.
+set wire_ff_per_um 0.32
+set pin_ff         3.0
+set limit_share    0.66
+set drive_limits {
+  buf_2 199 inv_2 210 nand2_1 93 nor2_1 50 mux2_1 108 o21ai_1 48 a21oi_1 45
+  xor2_1 46 sdfrtp_1 115 sdfxtp_1 102 sedfxtp_1 102
+}
+
+proc drive_limit {iterm} {
+  global drive_limits
+  set master [[[$iterm getInst] getMaster] getName]
+  regsub {^sky130_fd_sc_hd__} $master {} kind
+  if {[dict exists $drive_limits $kind]} {
+    return [dict get $drive_limits $kind]
+  }
+  if {[regexp {_(\d+)$} $kind -> strength] && $strength >= 4} {
+    return 250
+  }
+  return 100
+}
+
+proc pin_place {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [centre [$iterm getInst]]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc wire_load {places} {
+  global wire_ff_per_um pin_ff
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $places]
+  set steiner [expr {1.0 + 0.1 * max(0, $count - 3)}]
+  return [expr {$span * $steiner * $wire_ff_per_um + $pin_ff * ($count - 1)}]
+}
+
+# Nets that the repeaters may split: those driven by a spare, and those
+# of the design that gained a spare's input, apart from clock, reset, scan
+# enable and tie nets, whose new pin is one among many.
+proc repairable {net} {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND RESET}} {
+    return 0
+  }
+  set driver ""
+  set spare_load 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match spare_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD}} {
+      set spare_load 1
+    }
+  }
+  if {$driver eq "" || [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[string match spare_* [[$driver getInst] getName]] || $spare_load}]
+}
+
+# A net of the design is judged on the load that the spares add to it, on
+# top of release 1.1's, which was within its limit and is taken as 25 fF.
+set design_load 25.0
+
+proc design_places {net driver} {
+  set places [list [pin_place $driver]]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ![string match spare_* [[$iterm getInst] getName]]} {
+      lappend places [pin_place $iterm]
+    }
+  }
+  return $places
+}
+
+proc added_load {places design} {
+  global design_load
+  if {$design eq {}} {
+    return [wire_load $places]
+  }
+  set before [expr {[llength $design] > 1 ? [wire_load $design] : 0.0}]
+  return [expr {max(0.0, [wire_load $places] - $before) + $design_load}]
+}
+
+proc net_ratio {net} {
+  global limit_share
+  set driver [driver_of $net]
+  set places [list [pin_place $driver]]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend places [pin_place $iterm]
+    }
+  }
+  if {[llength $places] < 2} {
+    return 0.0
+  }
+  set design [expr {[string match spare_* [[$driver getInst] getName]] ? {} : [design_places $net $driver]}]
+  return [expr {[added_load $places $design] / ($limit_share * [drive_limit $driver])}]
+}
+
+# Free repeaters: a buffer, or a group's two free inverters.
+proc free_repeaters {} {
+  global spares used
+  set found {}
+  foreach entry [dict get $spares buf] {
+    lassign $entry inst group place
+    if {![dict exists $used [$inst getName]]} {
+      lappend found [list buf [list $inst] $place]
+    }
+  }
+  set pairs [dict create]
+  foreach entry [dict get $spares inv] {
+    lassign $entry inst group place
+    if {![dict exists $used [$inst getName]]} {
+      dict lappend pairs $group $inst
+    }
+  }
+  dict for {group insts} $pairs {
+    if {[llength $insts] >= 2} {
+      lappend found [list pair [lrange $insts 0 1] [centre [lindex $insts 0]]]
+    }
+  }
+  return $found
+}
+
+set repeater_count 0
+
+proc split_net {net} {
+  global used repeater_count limit_share
+  set driver [driver_of $net]
+  set origin [pin_place $driver]
+  set driver_spare [string match spare_* [[$driver getInst] getName]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads [list $iterm [pin_place $iterm]]
+    }
+  }
+  set driver_limit [expr {$limit_share * [drive_limit $driver]}]
+  set design [expr {$driver_spare ? {} : [design_places $net $driver]}]
+  set best {}
+  set best_score [net_ratio $net]
+  foreach candidate [free_repeaters] {
+    lassign $candidate kind insts place
+    set limit [expr {$limit_share * ($kind eq "buf" ? 199.0 : 210.0)}]
+    set taken {}
+    set kept [list $origin $place]
+    set moved [list $place]
+    foreach load $loads {
+      lassign $load iterm load_place
+      set movable [expr {$driver_spare || [string match spare_* [[$iterm getInst] getName]]}]
+      if {$movable && [distance $load_place $place] < [distance $load_place $origin]} {
+        lappend taken $iterm
+        lappend moved $load_place
+      } else {
+        lappend kept $load_place
+      }
+    }
+    if {[llength $taken] == 0} {
+      continue
+    }
+
+    # A repeater must lie on the way to the loads that it takes.
+    set target [list [expr {[tcl::mathop::+ {*}[lmap spot [lrange $moved 1 end] { lindex $spot 0 }]] / ([llength $moved] - 1)}] \
+      [expr {[tcl::mathop::+ {*}[lmap spot [lrange $moved 1 end] { lindex $spot 1 }]] / ([llength $moved] - 1)}]]
+    if {[way $origin $place] + [way $place $target] > 1.2 * [way $origin $target] + 40.0} {
+      continue
+    }
+    set score [expr {max([added_load $kept $design] / $driver_limit, [wire_load $moved] / $limit)}]
+    if {$score < $best_score - 0.05} {
+      set best_score $score
+      set best [list $kind $insts $taken $place]
+    }
+  }
+  if {$best eq {}} {
+    return 0
+  }
+  lassign $best kind insts taken place
+  incr repeater_count
+  set name "repeat$repeater_count"
+  set output [new_net "eco_$name"]
+  foreach iterm $taken {
+    rewire $iterm $output
+  }
+  if {$kind eq "buf"} {
+    set inst [lindex $insts 0]
+    dict set used [$inst getName] $name
+    $inst setDoNotTouch 0
+    rewire [$inst findITerm A] $net
+    rewire [$inst findITerm X] $output
+  } else {
+    lassign $insts first second
+    set middle [new_net "eco_${name}_middle"]
+    dict set used [$first getName] $name
+    dict set used [$second getName] $name
+    $first setDoNotTouch 0
+    $second setDoNotTouch 0
+    rewire [$first findITerm A] $net
+    rewire [$first findITerm Y] $middle
+    rewire [$second findITerm A] $middle
+    rewire [$second findITerm Y] $output
+  }
+  note repeater $name $kind [join [lmap inst $insts { $inst getName }] ,] net [$net getName] \
+    loads [llength $taken] [format "at %.1f %.1f, %.1f um from the driver, score %.2f" {*}$place [distance $place $origin] $best_score]
+  return 1
+}
+
+set unsplit {}
+for {set round 0} {$round < 400} {incr round} {
+  set worst ""
+  set worst_ratio 1.0
+  dict for {name net} $touched {
+    if {$name in $unsplit || [$net getITermCount] < 2 || ![repairable $net]} {
+      continue
+    }
+    set ratio [net_ratio $net]
+    if {$ratio > $worst_ratio} {
+      set worst_ratio $ratio
+      set worst $net
+    }
+  }
+  if {$worst eq ""} {
+    break
+  }
+  if {![split_net $worst]} {
+    note unsplit [$worst getName] [format "load %.2f of the share" $worst_ratio]
+    lappend unsplit [$worst getName]
+  }
+}
+dict for {name net} $touched {
+  if {[$net getITermCount] >= 2 && [repairable $net] && [net_ratio $net] > 1.0} {
+    note over [$net getName] [format "%.2f of the share" [net_ratio $net]]
   }
 }
 
