@@ -552,7 +552,7 @@ proc nearest_groups {point count taken {back {}}} {
 # Windows are taken channel by channel, and the order that gives the
 # shortest longest way (lane registers, window, loads) of the 720 is kept.
 proc build_windows {order} {
-  global channel_anchor load_anchor group_centres
+  global channel_anchor load_anchor group_centres plan_far
   set taken {}
   set windows {}
   set worst 0.0
@@ -568,6 +568,12 @@ proc build_windows {order} {
     set cost [expr {[way $channel_anchor($channel) $centre] + [way $centre $load_anchor($channel)]}]
     foreach group $groups {
       set cost [expr {$cost + [way [dict get $group_centres $group] $centre]}]
+    }
+
+    # A channel that takes its bits straight from the lane registers, as
+    # rev A's plan may require, needs a near window.
+    if {[dict exists $plan_far $channel] && ![dict get $plan_far $channel]} {
+      set cost [expr {$cost + 4.0 * max(0.0, [way $channel_anchor($channel) $centre] - 250.0)}]
     }
     dict set windows $channel [list $groups $centre $cost]
     set worst [expr {max($worst, $cost)}]
