@@ -37,6 +37,15 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+proc pin_place {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [centre [$iterm getInst]]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 proc distance {a b} {
   return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
@@ -325,11 +334,12 @@ set sof_read [pin_net [[driver_of [pin_net $pix_sof D]] getInst] B1]
 set decoder_anchor [centre $pix_sof]
 
 # Both revisions take the same spare flops, so their groups are chosen for
-# both. Group 27 lies 283 um from rev A's decoder and 200 um from rev B's,
-# where the groups nearest either decoder lie 780 um or more from the other.
-# The muxes in front of them sit beside them.
-set decoder_flops {027}
-set flop_anchor [dict get $group_centres 027]
+# both. Group 19 lies 133 um from rev A's decoder and 301 um from rev B's,
+# where the groups nearest either decoder lie 780 um or more from the other,
+# and within 16 um of a core clock leaf's pin in both, so that the leaf's
+# slew stays within its limit. The muxes in front of them sit beside them.
+set decoder_flops {019}
+set flop_anchor [dict get $group_centres 019]
 set shadow_q_net [new_net eco_shadow_full_range]
 set active_q_net [new_net eco_cfg_full_range]
 set shadow_d [place_gate shadow_next mux2 $flop_anchor [list $shadow_hold $beat_bit16 $shadow_q_net]]
@@ -379,17 +389,23 @@ proc place_flop {name anchor d_net q_net reference window} {
     rewire $iterm [pin_net $reference $pin]
   }
 
-  # Nearest leaf that clocks a register of the core chains
+  # Leaf that clocks a register of the core chains, with the nearest pin,
+  # since the new branch starts there
   set leaf ""
   set leaf_distance 1e30
   foreach net $leaf_nets {
     if {![dict exists $leaf_rows [$net getName]]} {
       continue
     }
-    set gap [distance $place [centre [[driver_of $net] getInst]]]
-    if {$gap < $leaf_distance} {
-      set leaf_distance $gap
-      set leaf $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set gap [distance $place [pin_place $iterm]]
+      if {$gap < $leaf_distance} {
+        set leaf_distance $gap
+        set leaf $net
+      }
     }
   }
   rewire [$flop findITerm CLK] $leaf
@@ -726,9 +742,9 @@ place_gate beat_setting mux2 $lane0_anchor [list $in_sof_net $lane_q_net $active
 set in_idle      [place_gate beat_idle inv $lane0_anchor [list $in_valid_net]]
 set beat_leaves  [place_gate beat_leaves nor2 $lane0_anchor [list $in_idle $skid_valid_net]]
 set lane_d       [place_gate lane_setting_next mux2 $lane0_anchor [list $beat_leaves $lane_q_net $in_full]]
-# Group 66 lies 169 um (rev A) and 138 um (rev B) from the middle of lane 0
-# and the output stage.
-place_flop lane_full_range $lane0_anchor $lane_d $lane_q_net $skid_valid {066}
+# Group 67 lies 158 um (rev A) and 255 um (rev B) from the middle of lane 0
+# and the output stage, and 71 um and 25 um from a core clock leaf's pin.
+place_flop lane_full_range $lane0_anchor $lane_d $lane_q_net $skid_valid {067}
 
 # Each lane's buffer sits in the middle of its windows.
 foreach lane {0 1} {
@@ -819,15 +835,6 @@ proc drive_limit {iterm} {
     return 250
   }
   return 100
-}
-
-proc pin_place {iterm} {
-  global dbu
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    return [centre [$iterm getInst]]
-  }
-  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 proc wire_load {places} {
