@@ -511,6 +511,16 @@ has at least 32 beats (W is at least 64), so at least 31 more beats are read
 before the next start of frame. That start of frame is therefore read only
 after the frame's first beat has passed the output stage.
 
+The active copy therefore changes some 24 advancing cycles before the
+output stage takes the frame's first beat, and stalls only lengthen that
+time. The functional constraints of release 1.2 give the paths from the
+active copy into the output stage two core cycles for setup, since in
+release 1.2 they cross about 1 mm of spare cells. A checker bound into the
+output stage asserts this in every bench run: when the stage takes a first
+beat with the setting, the setting did not change at the edge before. The
+skid entry also loads while no beat is offered, and that value is never
+used.
+
 After a complete frame the next start of frame also waits for the grid flush
 (Seabreeze-TMO Interface, section 7.5). The beats of two frames therefore
 meet in the pipeline when the earlier frame is cut short, because such a
@@ -1229,7 +1239,10 @@ on the routed netlist (``make reset-release``, and ``make reset-release-bad``
 as its failing case) and the pin comparison between the revisions. A mutant
 script for the output range logic (``tests/full_range_mutants.sh``) applies
 each of its ten mutants to a copy of the RTL and runs the ``full_range`` run
-on it. It fails when a mutant survives or does not apply.
+on it. It fails when a mutant survives or does not apply. The setting
+checker of section 8.3 runs with every bench run on the patched RTL (``make
+eco-setting-check``), and a run that flips the setting at the edge before
+one first beat must fail it (``make eco-setting-check-bad``).
 
 The SRAM views are typical only and characterized at input slews up to 0.04
 ns. Every SRAM input is designed to a slew of 0.5 ns at ss, which the SRAM
