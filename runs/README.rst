@@ -50,6 +50,10 @@ not reached or the figure was not measured.
    27   ae867bb             rev B sign-off, patch  -7.302           -221.2    +0.093     --              0    59.5%          `r21_full_range_patch.rst`_
    28   66d2906             make signoff, both     -3.205, -7.302   --        +0.105,    --              0    54.8%, 59.5%   `r21_full_range_patch.rst`_
                             OPEN (clean clone)                                +0.093
+   29   ab76e52 to d6d393b  patch trials, A and B  -7.514 to        --        --         --              0    54.8%, 59.5%   `r22_range_patch_timing.rst`_
+                                                   -0.646
+   30   d6d393b             make signoff, both     -0.646, -6.547   -2.304,   +0.105,    --              0    54.8%, 59.5%   `r22_range_patch_timing.rst`_
+                            OPEN (clean clone)                      -61.81    +0.093
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -70,7 +74,8 @@ not reached or the figure was not measured.
 .. _r19_spare_stage_database.rst: r19_spare_stage_database.rst
 .. _r20_reset_release.rst: r20_reset_release.rst
 .. _r21_full_range_patch.rst: r21_full_range_patch.rst
+.. _r22_range_patch_timing.rst: r22_range_patch_timing.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off runs are
-kept in ``signoff.csv``, which they wrote with ``--record`` (run 20).
+kept in ``signoff.csv``, which they wrote with ``--record`` (run 30).
