@@ -485,7 +485,8 @@ the spare cells, found the cases listed below.
      - medium
      - Still open. The patch joins its three spare flops to existing
        leaves, and the router moved some clock tree branches by a track.
-       Rev A's latency is 3.534 ns after the patch against 3.531 ns
-       before, and rev B's 3.952 ns against 3.945 ns.
-     - Runs 25 and 27 (run record 21), ``clock_latency_ns`` of each
-       sign-off report.
+       Rev A's latency is 3.533 ns after the final patch against 3.531
+       ns before, and rev B's 3.950 ns against 3.945 ns (3.534 and
+       3.952 ns with the first patch).
+     - Run 30 (run record 22), and runs 25 and 27 (run record 21),
+       ``clock_latency_ns`` of each sign-off report.

@@ -299,11 +299,11 @@ pins are tied low, so a fix that uses one must join its clock pin to a leaf
 of the tree. A metal-only fix keeps the block's pins and outline, so the
 chip sees only new views.
 
-Release 1.2 uses 169 of the spares for the range limit of section 12, three
-of them flops that now sit in scan chains 1 and 6, which grow to 1,525 and
-1,524 registers (rev A and rev B alike). The stage's report,
-``results/8_patch_report.txt`` of each revision's work folder, names every
-spare that it used.
+Release 1.2 uses 183 of the spares in rev A and 179 in rev B for the range
+limit of section 12, three of them flops that now sit in scan chains 0 and
+6, which grow to 1,524 registers each (rev A and rev B alike). The stage's
+report, ``results/8_patch_report.txt`` of each revision's work folder, names
+every spare that it used.
 
 =================================
 12 Output range from release 1.2
@@ -319,9 +319,13 @@ frame (Seabreeze-TMO Specification, section 8.3). The ports, latency,
 throughput and pins are those of release 1.1.
 
 The change is made in the metal layers of release 1.1's layouts, so the
-chip sees new views only. Release 1.2 is not signed off: its patch misses
-setup at ss_100C_1v60 by 3.2 ns in rev A on the limited output bits, and
-some of its nets break the slew and capacitance limits there (run record
-21). Until a base-layer revision or a smaller patch closes it, the chip
-should keep release 1.1's views.
+chip sees new views only. The active setting reaches the output stage
+through about 1 mm of spare cells, and its paths have two core cycles for
+setup (``constraints/seabreeze_tmo_range.sdc``), which a timing run of the
+chip that reads the block's netlist must apply too. Release 1.2 is not
+signed off: its patch misses setup at ss_100C_1v60 by 0.65 ns in rev A
+and 6.55 ns in rev B on the limited output bits, and some of its nets
+break the slew and capacitance limits there (run record 22). Until a
+base-layer revision or a smaller patch closes it, the chip should keep
+release 1.1's views.
 

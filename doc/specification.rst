@@ -1146,23 +1146,27 @@ about 300 um, against about 200 um elsewhere.
 -----------------------
 
 Release 1.2's range limit (section 8.3) is the first fix made on the
-spares. It takes, in each revision, 3 flops and 166 gates: 84 two-input
-gates and 6 AND-OR-inverts that compare bits 9 to 2 of the six output
-channels, 18 muxes and XORs that form the limited bits, 10 cells that
+spares. Its logic takes 3 flops and 166 gates in each revision: 84
+two-input gates and 6 AND-OR-inverts that compare bits 9 to 2 of the six
+output channels, 18 muxes and XORs that form the limited bits, 10 cells that
 carry the setting from the decoder (four muxes, a NOR, an inverter and four
 buffers), and 48 inverters and buffers that drive the nets between the
-spares and the lanes. Each channel's gates lie in a window of three
-neighbouring groups, so that the weak spare outputs drive short nets.
+spares and the lanes. Spare buffers and pairs of spare inverters repeat the
+longest nets (14 cells in rev A, 10 in rev B). Each channel's gates lie in a
+window of three neighbouring groups, so that the weak spare outputs drive
+short nets.
 
 The output stage holds too few groups for this. The twelve groups within
 200 um of the lanes' output registers hold 132 gates in the fixed mix of
-section 14.1, against the patch's 166, and only 72 of them are NAND, NOR or
-three-input gates, against 91 needed. Three of the six
-windows therefore lie 340 to 485 um from their lane in rev A (335 to 595 um
-in rev B), and their 30 input bits and 9 outputs cross that distance on
-spare inverters. At ss_100C_1v60 the nets that remain too long
-for a spare's x1 or x2 output break the slew and capacitance limits, and
-the slowest patch paths miss setup (run record 21). A fix of this size at
+section 14.1, and only 72 of them are NAND, NOR or three-input gates,
+against 91 needed. Four windows fit there. The other two, and a lane 1
+channel that takes its window among lane 0's groups, lie 340 to 447 um from
+their lane in rev A (370 to 559 um in rev B), and their 30 input bits cross
+on spare inverters. The near groups are then used up, so 14 of those bits
+in rev A start on a NAND standing in for an inverter or on an inverter more
+than 160 um from the lane register. At ss_100C_1v60 those paths miss setup,
+and some of their nets break the slew and capacitance limits (run record
+22). A fix of this size at
 the output stage needs about 18 groups within 250 um of the lanes, one
 and a half times what the tiles of section 14.2 gave there; the plan counts
 logic per tile and does not weigh the units at which a late change is most
