@@ -18,7 +18,7 @@ eco-sim:
 	python3 scripts/sim_filelist.py | sed 's|^/.*/rtl/|$(abspath $(ECO_SIM_RTL))/|' > $(ECO_SIM_OUT)/bench.f
 	test "$$(grep -c '^$(abspath $(ECO_SIM_RTL))/' $(ECO_SIM_OUT)/bench.f)" -eq \
 	  "$$(python3 -c 'import json; print(len(json.load(open("design.json"))["files"]))')"
-	poppy sim -f $(ECO_SIM_OUT)/bench.f --top seabreeze_tmo_tb --seed 1 --threads 4 $(ECO_SIM_TEST) \
+	poppy sim -f $(ECO_SIM_OUT)/bench.f --top seabreeze_tmo_tb --seed 1 --threads 4 --build-threads 4 $(ECO_SIM_TEST) \
 	  +period_ns=$(ECO_SIM_NS) > $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log 2>&1 || \
 	  (grep -m 3 "BENCH FAIL" $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log; false)
 	! grep -q "BENCH FAIL" $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log
