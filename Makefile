@@ -58,14 +58,19 @@ routed: $(FLOW_WORK)/patch.done
 routed-sram-slew:
 	$(MAKE) --no-print-directory sram-slew sram-slew-bad SLEW_PARASITICS=$(BUILD)/signoff/routed/parasitics
 
+# The patched sources are made first; then three lanes run side by side:
+# the checks of the RTL and bench; rev A's flow up to its patch, which then
+# branches into rev A's routed checks and into rev B's flow and the
+# equivalence runs. Targets that share a build folder stay in one lane.
 test:
-	scripts/run_tests.sh function eco-latency latency-bad eco-xcheck xcheck-bad eco-setting-check eco-setting-check-bad \
-	  sync-depth sync-depth-bad eco-mutants eco-mutants-bad place check-floorplan check-regions check-regions-bad pin-report pin-report-bad \
-	  early final patch spare-coverage spare-coverage-bad spare-used-bad routed routed-sram-slew \
-	  cut-analysis cut-analysis-bad compare-pins-selftest compare-pins-bad revb-final revb-patch revb-compare-pins \
-	  revb-spare-coverage revb-netlist revb-scan-sim \
-	  scan-sim scan-sim-broken reset-release reset-release-bad equiv-synth eco-equiv equiv-bad \
-	  mutant-proofs mutant-proofs-bad
+	scripts/run_tests.sh eco-src --lanes \
+	  "function eco-latency latency-bad eco-xcheck xcheck-bad eco-setting-check eco-setting-check-bad \
+	   sync-depth sync-depth-bad eco-mutants eco-mutants-bad mutant-proofs mutant-proofs-bad" \
+	  "place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early final patch \
+	   | routed routed-sram-slew spare-coverage spare-coverage-bad spare-used-bad cut-analysis cut-analysis-bad \
+	     scan-sim scan-sim-broken reset-release reset-release-bad \
+	   | revb-final revb-patch revb-compare-pins compare-pins-selftest compare-pins-bad revb-spare-coverage \
+	     revb-netlist revb-scan-sim equiv-synth eco-equiv equiv-bad"
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI

@@ -41,11 +41,12 @@ SPARE_SCRIPTS        = flow/spare_cells.tcl flow/regions.tcl flow/core_extent.tc
 # Input stamps
 # ---------------------------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
-# one of them changes, so a stage reruns on a change of content alone.
+# one of them changes, so a stage reruns on a change of content alone. Each
+# check writes a file of its own first, so that make calls that run side by
+# side (the test lanes) can check one stamp at the same time.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 $(FLOW_WORK)/synth.inputs: FORCE | $(SRAM_LIBS) $(SRAM_LEFS)

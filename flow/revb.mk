@@ -87,4 +87,4 @@ revb-spare-image revb-route-image: revb-%:
 
 .PHONY: revb-scan-sim
 revb-scan-sim:
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(REVB_WORK)/results/$(FINAL_STAGE).v
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(REVB_WORK)/results/$(FINAL_STAGE).v SCAN_DIR=$(BUILD)/scan_revb
