@@ -101,21 +101,35 @@ PATCH_STAGE = 8_patch
 
 define patch_stage
 	mkdir -p $(1)/logs
-	PATCH_INPUT=$(1)/results/$(BASE_STAGE).odb PATCH_CHAINS_IN=$(2) PATCH_PLAN=$(3) \
+	PATCH_INPUT=$(1)/results/$(BASE_STAGE).odb PATCH_CHAINS_IN=$(2) PATCH_PLAN=$(3) PATCH_ROUTE=$(PATCH_ROUTE) \
 	  PATCH_OUT=$(1)/results/$(PATCH_STAGE) $(PATCH_SESSION) eco/full_range.tcl > $(1)/logs/$(PATCH_STAGE).log 2>&1 || \
 	  (tail -20 $(1)/logs/$(PATCH_STAGE).log; false)
 	grep "^PATCH \(summary\|flop\|routed\)" $(1)/logs/$(PATCH_STAGE).log
+	$(if $(filter changed,$(PATCH_ROUTE)),$(call route_changed,$(1)))
 	test ! -s $(1)/results/$(PATCH_STAGE)_drc.rpt
+endef
+
+# The trial route of the changed nets alone (PATCH_ROUTE=changed): a second
+# session routes them with every other net held, and a third reads the
+# spliced DEF into the stage's database.
+define route_changed
+	PATCH_LEFS="$(LAYOUT_LEFS)" PATCH_OUT=$(1)/results/$(PATCH_STAGE) $(PATCH_SESSION) eco/trials/route_changed.tcl \
+	  > $(1)/logs/$(PATCH_STAGE)_route.log 2>&1 || (tail -20 $(1)/logs/$(PATCH_STAGE)_route.log; false)
+	grep "^ROUTE \|^SPLICE " $(1)/logs/$(PATCH_STAGE)_route.log
+	PATCH_LEFS="$(LAYOUT_LEFS)" PATCH_OUT=$(1)/results/$(PATCH_STAGE) $(PATCH_SESSION) eco/trials/layout_db.tcl \
+	  > $(1)/logs/$(PATCH_STAGE)_db.log 2>&1 || (tail -20 $(1)/logs/$(PATCH_STAGE)_db.log; false)
 endef
 
 PATCH_MANIFEST ?= doc/handoff/release_1.1/seabreeze_tmo_reva.manifest
 PATCH_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
 PATCH_PLAN     ?=
+PATCH_ROUTE    ?= neighbours
 
 patch: $(FLOW_WORK)/patch.done
 
 $(FLOW_WORK)/patch.inputs: $(FLOW_WORK)/eco.done FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/$(BASE_STAGE).odb $(PATCH_CHAINS) $(PATCH_PLAN) eco/full_range.tcl eco/eco.mk tools/eco_patch.mk)
+	$(call content_stamp,$(FLOW_RESULTS)/$(BASE_STAGE).odb $(PATCH_CHAINS) $(PATCH_PLAN) eco/full_range.tcl eco/eco.mk tools/eco_patch.mk \
+	  $(if $(filter changed,$(PATCH_ROUTE)),eco/trials/route_changed.tcl eco/trials/splice_def.py eco/trials/layout_db.tcl))
 
 $(FLOW_WORK)/patch.done: $(FLOW_WORK)/patch.inputs
 	$(call check_release_base,$(FLOW_RESULTS)/$(BASE_STAGE).odb,$(PATCH_MANIFEST))

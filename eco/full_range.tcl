@@ -10,6 +10,15 @@
 read_db $::env(PATCH_INPUT)
 set_thread_count $::env(PATCH_THREADS)
 
+# PATCH_ROUTE chooses how the changed nets are routed: "neighbours" (the
+# default) routes them here, and the router may move the nets beside them;
+# "changed" leaves them without wires for eco/route_changed.tcl, which
+# holds every other net (a trial, run record 23).
+set route_mode [expr {[info exists ::env(PATCH_ROUTE)] && $::env(PATCH_ROUTE) ne "" ? $::env(PATCH_ROUTE) : "neighbours"}]
+if {$route_mode ni {neighbours changed}} {
+  error "PATCH_ROUTE must be neighbours or changed, not $route_mode"
+}
+
 # Routing of the changed nets starts here, so that global routing knows the
 # nets as they were. Signals stay on met1 to met4, clocks on met3 and met4.
 set_routing_layers -signal met1-met4
@@ -18,7 +27,9 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
-global_route -start_incremental
+if {$route_mode eq "neighbours"} {
+  global_route -start_incremental
+}
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -1078,6 +1089,22 @@ puts $touched_file [join [lsort [dict keys $touched]] "\n"]
 close $touched_file
 close $log
 
+# The netlist leaves out cells without function: taps, fill and diodes.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match *__tapvpwrvgnd_* [$master getName]] || [string match *__fill_* [$master getName]] \
+        || [string match *__decap_* [$master getName]] || [string match *__diode_* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+if {$route_mode eq "changed"} {
+  write_def ${out}_unrouted.def
+  write_verilog -remove_cells $physical ${out}.v
+  return
+}
+
 # Antenna violations of the new wires are cured by metal bridges alone,
 # since the router would otherwise add diodes. Every other net is held
 # dont_touch during the route, so that no neighbour is moved to make way.
@@ -1096,15 +1123,4 @@ foreach net $held {
 }
 write_db ${out}.odb
 write_def ${out}.def
-
-# The netlist leaves out cells without function: taps, fill and diodes.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match *__tapvpwrvgnd_* [$master getName]] || [string match *__fill_* [$master getName]] \
-        || [string match *__decap_* [$master getName]] || [string match *__diode_* [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
 write_verilog -remove_cells $physical ${out}.v
