@@ -54,6 +54,8 @@ not reached or the figure was not measured.
                                                    -0.646
    30   d6d393b             make signoff, both     -0.646, -6.547   -2.304,   +0.105,    --              0    54.8%, 59.5%   `r22_range_patch_timing.rst`_
                             OPEN (clean clone)                      -61.81    +0.093
+   31   2abc67d             trial: changed nets    -7.860, --       -178.7,   --         --              0    54.8%, 59.5%   `r23_changed_nets_route.rst`_
+                            routed alone, A and B                   --
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -75,6 +77,7 @@ not reached or the figure was not measured.
 .. _r20_reset_release.rst: r20_reset_release.rst
 .. _r21_full_range_patch.rst: r21_full_range_patch.rst
 .. _r22_range_patch_timing.rst: r22_range_patch_timing.rst
+.. _r23_changed_nets_route.rst: r23_changed_nets_route.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off runs are
