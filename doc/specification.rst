@@ -1172,6 +1172,12 @@ and a half times what the tiles of section 14.2 gave there; the plan counts
 logic per tile and does not weigh the units at which a late change is most
 likely.
 
+The channel between ``u_lb2`` and ``u_lb3`` that holds the output stage has
+no free tracks for such a fix either. Routed with every net of release 1.1
+held in place, the patch's nets detoured around them and rev A missed
+setup at ss by 7.86 ns, and rev B's could not be routed (run record 23). The
+ECO route therefore lets the router move neighbouring nets by a track.
+
 ===============
 15 Verification
 ===============
