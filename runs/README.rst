@@ -56,6 +56,8 @@ not reached or the figure was not measured.
                             OPEN (clean clone)                      -61.81    +0.093
    31   2abc67d             trial: changed nets    -7.860, --       -178.7,   --         --              0    54.8%, 59.5%   `r23_changed_nets_route.rst`_
                             routed alone, A and B                   --
+   32   5a4e1bb             make signoff, both     -0.646, -6.547   -2.304,   +0.105,    --              0    54.8%, 59.5%   `r23_changed_nets_route.rst`_
+                            OPEN (clean clone)                      -61.81    +0.093
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -81,4 +83,5 @@ not reached or the figure was not measured.
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off runs are
-kept in ``signoff.csv``, which they wrote with ``--record`` (run 30).
+kept in ``signoff.csv``, which they wrote with ``--record`` (run 30; run 32
+wrote the same file).

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. r23_changed_nets_route.rst : run 31, the changed nets routed alone
+.. r23_changed_nets_route.rst : runs 31 and 32, the changed nets routed alone
 .. ---------------------------------------------------------------------------
 
 #############################################
@@ -94,6 +94,18 @@ In this channel the patch's nets need the tracks that release 1.1's nets
 hold. Holding those nets cost rev A 7.2 ns of setup at ss and left rev B
 unroutable. The stage keeps run 30's route, which lets the router move
 neighbours by a track, and routing of the changed nets alone stays open.
+
+Sign-off on a clean clone (run 32)
+==================================
+
+``make signoff`` on a clean clone of commit 5a4e1bb, with the default route,
+took 87 minutes and ended ``28 passed, 0 failed``, with SIGNOFF OPEN for
+both revisions (27 checks passed; slack and electrical open), as run 30.
+Both revisions' patched netlists and DEFs equal run 30's byte for byte, and
+the ``runs/signoff.csv`` that it wrote with ``--record`` equals run 30's, so
+the figures of run record 22 stand. The landing test on a clean clone of
+commit 2fd323b, now in three lanes side by side, gave ``45 passed, 0
+failed`` in 35 minutes.
 
 Not checked
 ===========
