@@ -1,6 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco_patch.mk : laypnr session of the metal-only ECO stage
+# eco_patch.mk : laypnr threads of release 1.2's ECO stage
 # ---------------------------------------------------------------------------
 
 PATCH_THREADS = 8
-PATCH_SESSION = PATCH_THREADS=$(PATCH_THREADS) $(LAYOUT_EXE) -exit -no_init

@@ -50,10 +50,14 @@ reset-release: $(RESET_RELEASE_NETLIST) tests/reset_release_tb.sv scripts/reset_
 # ---------------------------------------------------------------------------
 # The same check on a copy without the core reset synchronizer
 # ---------------------------------------------------------------------------
-# The copy must fail, with registers clocked out of reset even where both
-# resets are asserted together. Of the two registers whose data inputs the
-# copy ties high, the one cleared again by the core reset must pass and the
-# one moved to the stream reset must keep its value.
+# The copy also keeps the core reset hold clear. It must fail, with
+# registers clocked out of reset even where both resets are asserted
+# together. Of the two registers whose data inputs the copy ties high, the
+# one cleared again by the core reset must pass and the one moved to the
+# stream reset must keep its value.
+#
+# A second copy keeps the synchronizer and only clears the hold. It must
+# fail on early releases alone, with no register keeping a value.
 reset-release-bad: $(RESET_RELEASE_NETLIST) tests/reset_release_tb.sv scripts/reset_release_netlist.py
 	mkdir -p $(RESET_RELEASE_DIR)/bypass
 	python3 scripts/reset_release_netlist.py bypass $< $(RESET_RELEASE_DIR)/bypass/netlist.v
@@ -65,5 +69,16 @@ reset-release-bad: $(RESET_RELEASE_NETLIST) tests/reset_release_tb.sv scripts/re
 	grep -Eq "both together, stream release at its 2 T_s minimum +[0-9]+ orders +[0-9]+ early +[1-9]" $(RESET_RELEASE_DIR)/reset_release_bad.log
 	grep -Eq "clocked out of reset early, 2 took a value, 1 kept it" $(RESET_RELEASE_DIR)/reset_release_bad.log
 	grep -Eq "^RESET RELEASE FAIL .* 1 registers and 0 stream registers kept a value" $(RESET_RELEASE_DIR)/reset_release_bad.log
+
+	mkdir -p $(RESET_RELEASE_DIR)/unheld
+	python3 scripts/reset_release_netlist.py unheld $< $(RESET_RELEASE_DIR)/unheld/netlist.v
+	! cmp -s $< $(RESET_RELEASE_DIR)/unheld/netlist.v
+	$(call reset_release_filelist,$(RESET_RELEASE_DIR)/unheld/netlist.v,$(RESET_RELEASE_DIR)/unheld)
+	! $(call reset_release_sim,$(RESET_RELEASE_DIR)/unheld) > $(RESET_RELEASE_DIR)/reset_release_unheld.log 2>&1
+	grep "^  \|^RESET RELEASE" $(RESET_RELEASE_DIR)/reset_release_unheld.log
+	grep -q "core reset hold not set at the release" $(RESET_RELEASE_DIR)/reset_release_unheld.log
+	grep -Eq "clocked out of reset early, 0 took a value, 0 kept it" $(RESET_RELEASE_DIR)/reset_release_unheld.log
+	grep -Eq "^RESET RELEASE FAIL .* [1-9][0-9]* orders with an early release .* 0 registers and 0 stream registers kept a value" \
+	  $(RESET_RELEASE_DIR)/reset_release_unheld.log
 
 .PHONY: reset-release reset-release-bad
