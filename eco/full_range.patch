@@ -115,7 +115,28 @@
    logic        frame_start;
    logic        size_change;
  
-@@ -205,6 +206,7 @@
+@@ -76,6 +77,7 @@
+   logic [11:0] luma_y1;
+   logic        luma_sof;
+   logic        luma_eol;
++  logic        luma_full_range;
+   logic [9:0]  luma_x;
+   logic [10:0] luma_y;
+ 
+@@ -127,10 +129,10 @@
+   logic        sel5;
+ 
+   logic        lane0_valid;
+-  logic [1:0]  lane0_tag;
++  logic [2:0]  lane0_tag;
+   logic [29:0] lane0_pixel;
+   logic        lane1_valid;
+-  logic [1:0]  lane1_tag;
++  logic [2:0]  lane1_tag;
+   logic [29:0] lane1_pixel;
+ 
+   // Chains are stitched after placement.
+@@ -205,29 +207,32 @@
      .cfg_sigma_offset (cfg_sigma_offset),
      .cfg_rate_up      (cfg_rate_up),
      .cfg_rate_down    (cfg_rate_down),
@@ -123,30 +144,188 @@
      .frame_start      (frame_start),
      .size_change      (size_change)
    );
-@@ -419,6 +421,7 @@
+ 
+   tmo_luma u_luma (
+-    .clk        (core_clk),
+-    .rst_n      (core_reset_n),
+-    .advance    (advance[ADVANCE_FRONT]),
+-    .pix_valid  (pix_valid),
+-    .pix_data   (pix_data),
+-    .pix_sof    (pix_sof),
+-    .pix_eol    (pix_eol),
+-    .pix_x      (pix_x),
+-    .pix_y      (pix_y),
+-    .luma_valid (luma_valid),
+-    .luma_data  (luma_data),
+-    .luma_y0    (luma_y0),
+-    .luma_y1    (luma_y1),
+-    .luma_sof   (luma_sof),
+-    .luma_eol   (luma_eol),
+-    .luma_x     (luma_x),
+-    .luma_y     (luma_y),
+-    .busy       (luma_busy)
++    .clk             (core_clk),
++    .rst_n           (core_reset_n),
++    .advance         (advance[ADVANCE_FRONT]),
++    .pix_valid       (pix_valid),
++    .pix_data        (pix_data),
++    .pix_sof         (pix_sof),
++    .pix_eol         (pix_eol),
++    .pix_full_range  (cfg_full_range),
++    .pix_x           (pix_x),
++    .pix_y           (pix_y),
++    .luma_valid      (luma_valid),
++    .luma_data       (luma_data),
++    .luma_y0         (luma_y0),
++    .luma_y1         (luma_y1),
++    .luma_sof        (luma_sof),
++    .luma_eol        (luma_eol),
++    .luma_full_range (luma_full_range),
++    .luma_x          (luma_x),
++    .luma_y          (luma_y),
++    .busy            (luma_busy)
+   );
+ 
+   // ===========================================================================
+@@ -356,7 +361,7 @@
+     .scan_en          (scan_en),
+     .advance          (advance[ADVANCE_LANE0]),
+     .in_valid         (luma_valid),
+-    .in_tag           ({luma_sof, luma_eol}),
++    .in_tag           ({luma_full_range, luma_sof, luma_eol}),
+     .in_r             (luma_data[11:0]),
+     .in_g             (luma_data[23:12]),
+     .in_b             (luma_data[35:24]),
+@@ -384,7 +389,7 @@
+     .scan_en          (scan_en),
+     .advance          (advance[ADVANCE_LANE1]),
+     .in_valid         (luma_valid),
+-    .in_tag           ({luma_sof, luma_eol}),
++    .in_tag           ({luma_full_range, luma_sof, luma_eol}),
+     .in_r             (luma_data[47:36]),
+     .in_g             (luma_data[59:48]),
+     .in_b             (luma_data[71:60]),
+@@ -419,6 +424,7 @@
      .in_data       ({4'b0000, lane1_pixel, lane0_pixel}),
      .in_sof        (lane0_tag[1]),
      .in_eol        (lane0_tag[0]),
-+    .full_range    (cfg_full_range),
++    .in_full_range (lane0_tag[2]),
      .advance       (advance),
      .m_axis_tdata  (m_axis_tdata),
      .m_axis_tuser  (m_axis_tuser),
+--- a/rtl/tmo_lane.sv
++++ b/rtl/tmo_lane.sv
+@@ -7,7 +7,7 @@
+   input  logic        scan_en,
+   input  logic        advance,
+   input  logic        in_valid,
+-  input  logic [1:0]  in_tag,
++  input  logic [2:0]  in_tag,
+   input  logic [11:0] in_r,
+   input  logic [11:0] in_g,
+   input  logic [11:0] in_b,
+@@ -25,7 +25,7 @@
+   input  logic [7:0]  cfg_exponent,
+   input  logic [15:0] cfg_sigma_offset,
+   output logic        out_valid,
+-  output logic [1:0]  out_tag,
++  output logic [2:0]  out_tag,
+   output logic [29:0] out_pixel
+ );
+ 
+@@ -35,7 +35,7 @@
+   // Clock gate, valid and tag
+   // ---------------------------------------------------------------------------
+   logic [LANE_LATENCY:0] valid_q;
+-  logic [1:0]            tag_q [0:LANE_LATENCY];
++  logic [2:0]            tag_q [0:LANE_LATENCY];
+   logic                  gate_enable;
+   logic                  gclk;
+ 
+--- a/rtl/tmo_luma.sv
++++ b/rtl/tmo_luma.sv
+@@ -11,6 +11,7 @@
+   input  logic [71:0] pix_data,
+   input  logic        pix_sof,
+   input  logic        pix_eol,
++  input  logic        pix_full_range,
+   input  logic [9:0]  pix_x,
+   input  logic [10:0] pix_y,
+ 
+@@ -20,6 +21,7 @@
+   output logic [11:0] luma_y1,
+   output logic        luma_sof,
+   output logic        luma_eol,
++  output logic        luma_full_range,
+   output logic [9:0]  luma_x,
+   output logic [10:0] luma_y,
+   output logic        busy
+@@ -36,6 +38,7 @@
+   logic [71:0] data_q;
+   logic        sof_q;
+   logic        eol_q;
++  logic        full_range_q;
+   logic [9:0]  x_q;
+   logic [10:0] y_q;
+ 
+@@ -59,13 +62,15 @@
+   // Stage 1
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      valid_q <= 1'b0;
+-      sof_q   <= 1'b0;
+-      eol_q   <= 1'b0;
++      valid_q      <= 1'b0;
++      sof_q        <= 1'b0;
++      eol_q        <= 1'b0;
++      full_range_q <= 1'b0;
+     end else if (advance) begin
+-      valid_q <= pix_valid;
+-      sof_q   <= pix_sof;
+-      eol_q   <= pix_eol;
++      valid_q      <= pix_valid;
++      sof_q        <= pix_sof;
++      eol_q        <= pix_eol;
++      full_range_q <= pix_full_range;
+     end
+   end
+ 
+@@ -84,13 +89,15 @@
+   // Stage 2
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      luma_valid <= 1'b0;
+-      luma_sof   <= 1'b0;
+-      luma_eol   <= 1'b0;
++      luma_valid      <= 1'b0;
++      luma_sof        <= 1'b0;
++      luma_eol        <= 1'b0;
++      luma_full_range <= 1'b0;
+     end else if (advance) begin
+-      luma_valid <= valid_q;
+-      luma_sof   <= sof_q;
+-      luma_eol   <= eol_q;
++      luma_valid      <= valid_q;
++      luma_sof        <= sof_q;
++      luma_eol        <= eol_q;
++      luma_full_range <= full_range_q;
+     end
+   end
+ 
 --- a/rtl/tmo_output.sv
 +++ b/rtl/tmo_output.sv
 @@ -12,6 +12,7 @@
    input  logic [63:0] in_data,
    input  logic        in_sof,
    input  logic        in_eol,
-+  input  logic        full_range,
++  input  logic        in_full_range,
    output logic [ADVANCE_COPIES-1:0] advance,
  
    output logic [63:0] m_axis_tdata,
-@@ -26,20 +27,51 @@
+@@ -26,20 +27,37 @@
    logic        port_free;
    logic [65:0] next_beat;
    logic        next_valid;
-+  logic        in_full_range;
-+  logic        lane_full_range_q;
 +  logic [63:0] in_limited;
  
    // The pipeline moves only while the skid entry is empty, so a beat arrives
@@ -158,21 +337,9 @@
 +                    : (in_valid ? {in_eol, in_sof, in_limited} : '0);
 +
 +  // Output range
-+  // A frame keeps the setting that was active when its first beat left the
-+  // decoder. The beat leaving the lanes takes it over with the frame's first
-+  // beat, so the beats of the earlier frame still in the pipeline keep
-+  // theirs. The limit is applied ahead of the skid entry, where
++  // Each beat brings the setting of its own frame, which travels beside it
++  // from the decoder. The limit is applied ahead of the skid entry, where
 +  // m_axis_tready does not reach it.
-+  assign in_full_range = in_sof ? full_range : lane_full_range_q;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      lane_full_range_q <= 1'b0;
-+    end else if (in_valid && !skid_valid_q) begin
-+      lane_full_range_q <= in_full_range;
-+    end
-+  end
-+
 +  // Codes 0 to 3 and 1020 to 1023 are left out of each 10-bit channel.
 +  always_comb begin
 +    in_limited = in_data;
@@ -241,8 +408,47 @@
    // Frame start pulses, held until an advancing cycle takes them
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
+--- a/rtl/tmo_reset_ctrl.sv
++++ b/rtl/tmo_reset_ctrl.sv
+@@ -24,6 +24,7 @@
+   logic       quiet_core;
+   logic       quiet_echo;
+   logic       core_reset_request_n;
++  logic       core_reset_hold_q;
+ 
+   // Stream reset
+   tmo_reset_sync u_stream_reset_sync (
+@@ -90,7 +91,11 @@
+   // Internal core reset
+   // With the stream side in reset too, tready is already low, so the core
+   // reset asserts at once (power-up asserts both).
+-  assign core_reset_request_n = core_rst_n || (!quiet_core && !scan_mode && stream_reset_n);
++  assign core_reset_request_n = core_rst_n || (!quiet_core && !scan_mode && stream_reset_n && !core_reset_hold_q);
++
++  // Once the internal core reset has asserted, it holds its own request until
++  // core_rst_n rises, so a stream reset released first cannot remove it.
++  always_ff @(posedge core_clk) core_reset_hold_q <= !core_reset_n;
+ 
+   tmo_reset_sync u_core_reset_sync (
+     .clk       (core_clk),
 --- a/tb/seabreeze_tmo_tb.sv
 +++ b/tb/seabreeze_tmo_tb.sv
+@@ -15,12 +15,12 @@
+ 
+   localparam real STREAM_PERIOD_NS = 13.468;
+ 
+-  // Minimum reset lengths of the specification. The stream reset must cover
+-  // the flush request, and the core reset must cover the tready clear, the
+-  // staging drain and both synchronizers of the core reset handshake.
++  // Minimum reset lengths of the specification. The core reset covers the
++  // quiet handshake, plus one core period when it is asserted alone.
+   localparam int STREAM_RESET_STREAM_CYCLES = 2;
+   localparam int CORE_RESET_STREAM_CYCLES   = 5;
+   localparam int CORE_RESET_CORE_CYCLES     = 4;
++  localparam int BOTH_RESET_CORE_CYCLES     = 3;
+ 
+   // A synchronous clear of s_axis_tready after two synchronizer stages
+   localparam int TREADY_CLEAR_STREAM_EDGES  = 3;
 @@ -41,6 +41,7 @@
    localparam int PATTERN_RANDOM  = 1;
    localparam int PATTERN_RAMP    = 2;
@@ -251,10 +457,16 @@
  
    localparam int READY_ALWAYS = 0;
    localparam int READY_RANDOM = 1;
-@@ -55,6 +56,48 @@
+@@ -55,6 +56,54 @@
    // after its last input beat.
    localparam int  FLUSH_SWEEP_CYCLES = 90;
  
++  // A start of frame behind a one-line frame is read about 17 core cycles
++  // after it is accepted, with the frame announce and the expand's prefetch.
++  // A stall from 3 stream and 15 to 19 core cycles after the acceptance
++  // holds it within the first ten lane stages.
++  localparam int  CUT_STALL_CORE_CYCLES = 15;
++
 +  // Output range ends
 +  // Each pixel below gives the value of its row in one channel before the
 +  // range limit (R, G and B in turn), with EXPONENT 0x40, SIGMA_OFFSET 0 and
@@ -300,7 +512,7 @@
    // ===========================================================================
    // Design under test
    // ===========================================================================
-@@ -132,8 +175,11 @@
+@@ -132,8 +181,11 @@
    // Random numbers
    // ===========================================================================
  
@@ -314,7 +526,7 @@
    int unsigned noise_random = 32'h9E3779B9;
  
    function automatic int unsigned scramble(int unsigned value);
-@@ -188,6 +234,8 @@
+@@ -188,6 +240,8 @@
  
    typedef struct {
      logic [63:0] data;
@@ -323,7 +535,7 @@
      bit          known;
      bit          sof;
      bit          eol;
-@@ -232,22 +280,25 @@
+@@ -232,22 +286,25 @@
      settings.sigma_offset = 32'($signed(first[71:56]));
      settings.rate_up      = 32'(second[7:0]);
      settings.rate_down    = 32'(second[15:8]);
@@ -360,7 +572,21 @@
      expect_queue.push_back(entry);
      required_outstanding++;
      if (sof)
-@@ -609,12 +660,15 @@
+@@ -384,9 +441,10 @@
+   endfunction
+ 
+   // A packet still in the FIFO would be lost to a flush, and a frame whose
+-  // first beat is not yet out would leave its cut tail ambiguous.
+-  function automatic bit stream_reset_safe();
+-    return !packet_pending && sof_outstanding == 0;
++  // first beat is not yet out would leave its cut tail ambiguous. A caller
++  // that has waited until that first beat was read sets start_read.
++  function automatic bit stream_reset_safe(bit start_read = 1'b0);
++    return !packet_pending && (start_read || sof_outstanding == 0);
+   endfunction
+ 
+   // ===========================================================================
+@@ -609,12 +667,15 @@
        fail($sformatf("%s: m_axis_tlast %b, expected %b", place, m_axis_tlast, entry.eol));
      if (entry.known) begin
        beats_checked++;
@@ -376,7 +602,7 @@
      end
  
      if (entry.timed) begin
-@@ -637,6 +691,35 @@
+@@ -637,6 +698,35 @@
        packet_pending = 1'b0;
    endfunction
  
@@ -412,7 +638,49 @@
    // ===========================================================================
    // Waits and resets
    // ===========================================================================
-@@ -850,7 +933,7 @@
+@@ -673,12 +763,12 @@
+       #(0.25);
+   endtask
+ 
+-  task automatic wait_stream_reset_safe();
++  task automatic wait_stream_reset_safe(bit start_read = 1'b0);
+     longint seen;
+     int     cycles;
+     seen   = progress;
+     cycles = 0;
+-    while (!stream_reset_safe()) begin
++    while (!stream_reset_safe(start_read)) begin
+       core_wait(1);
+       cycles = (progress != seen) ? 0 : cycles + 1;
+       seen   = progress;
+@@ -693,14 +783,14 @@
+   bit      reset_stream_part = 1'b0;
+   bit      reset_core_part   = 1'b0;
+ 
+-  task automatic reset_assert(bit stream_part, bit core_part, bit abort);
++  task automatic reset_assert(bit stream_part, bit core_part, bit abort, bit start_read = 1'b0);
+     bit ready;
+     ready = 1'b0;
+     while (!ready) begin
+       if (stream_part)
+-        wait_stream_reset_safe();
++        wait_stream_reset_safe(start_read);
+       wait_clear_of_edges();
+-      ready = !stream_part || stream_reset_safe();
++      ready = !stream_part || stream_reset_safe(start_read);
+     end
+ 
+     reset_start       = $realtime;
+@@ -767,7 +857,7 @@
+   endtask
+ 
+   task automatic reset_release_minimum();
+-    reset_release(STREAM_RESET_STREAM_CYCLES, CORE_RESET_STREAM_CYCLES, CORE_RESET_CORE_CYCLES);
++    reset_release(STREAM_RESET_STREAM_CYCLES, CORE_RESET_STREAM_CYCLES, reset_stream_part ? BOTH_RESET_CORE_CYCLES : CORE_RESET_CORE_CYCLES);
+   endtask
+ 
+   task automatic power_up();
+@@ -850,7 +940,7 @@
    function automatic tmo_config_t make_config(int unsigned width, int unsigned height,
                                                int unsigned exponent = 'h40, int sigma_offset = 0,
                                                int unsigned rate_up = 'h1F, int unsigned rate_down = 'h1F,
@@ -421,7 +689,7 @@
      tmo_config_t settings;
      settings.width        = width;
      settings.height       = height;
-@@ -859,6 +942,7 @@
+@@ -859,6 +949,7 @@
      settings.sigma_offset = sigma_offset;
      settings.rate_up      = rate_up;
      settings.rate_down    = rate_down;
@@ -429,7 +697,7 @@
      return settings;
    endfunction
  
-@@ -900,6 +984,10 @@
+@@ -900,6 +991,10 @@
          for (int color = 0; color < 3; color++)
            channel[color] = (level + 300 * color + ((noise >> (4 * color)) & 15)) % 4096;
        end
@@ -440,7 +708,16 @@
        default: begin
          for (int color = 0; color < 3; color++)
            case ((noise >> (2 * color)) & 3)
-@@ -1538,10 +1626,214 @@
+@@ -1525,7 +1620,7 @@
+       if (kind != 0 || draw(2) == 0)
+         send_packet(sizes[draw(4)], 0);
+       reset_release(STREAM_RESET_STREAM_CYCLES + draw(3) * draw(8),
+-                    CORE_RESET_STREAM_CYCLES + draw(3) * draw(8), CORE_RESET_CORE_CYCLES + draw(8));
++                    CORE_RESET_STREAM_CYCLES + draw(3) * draw(8), (reset_stream_part ? BOTH_RESET_CORE_CYCLES : CORE_RESET_CORE_CYCLES) + draw(8));
+       if (failures > 0)
+         return;
+     end
+@@ -1538,10 +1633,279 @@
    endtask
  
    // ===========================================================================
@@ -620,10 +897,74 @@
 +    wait_drained();
 +  endtask
 +
++  // ===========================================================================
++  // Output range of a frame cut under a stall
++  // ===========================================================================
++
++  // A stream reset cuts a frame just after its first beat has been read,
++  // while an output stall holds that beat in the lanes. The flush, a packet
++  // with the other setting and the next start of frame all arrive during the
++  // stall, and the next frame is read soon after it, while the cut frame's
++  // first beats are still in the lanes. Each frame must keep its own setting.
++  // The frame ahead has one line, so it produces no row and nothing holds the
++  // cut frame's start, and its beats are still at the port when the stall
++  // begins. Each round changes the size, so La is LA_DEFAULT throughout.
++  task automatic test_range_cut();
++    tmo_config_t settings;
++    tmo_config_t next;
++    longint      cut_start;
++    longint      next_start;
++    int          cut_frame;
++
++    for (int round = 0; round < 10; round++) begin
++      settings            = make_config((round % 2) ? 68 : 64, 16);
++      settings.full_range = 1'(((round + 1) / 2) % 2);
++      next                = settings;
++      next.full_range     = !settings.full_range;
++      wait_drained();
++      send_packet(settings);
++      send_lines(settings.width, settings.height, 0, 1, PATTERN_RANGE);
++
++      // The cut frame opens with codes 0 to 3, which the settings send
++      // differently.
++      cut_start  = accept_count + stream_queue.size() + 1;
++      frame_seed = frame_seed + 29 - frame_seed % 30;
++      send_frame(settings, PATTERN_RANGE, 0);
++
++      // Stall after the first beat is read, one cycle later every second
++      // round, and cut the frame at minimum length.
++      wait_accepted(cut_start);
++      cut_frame = frame_number;
++      stream_wait(LATENCY_MAX_STREAM_CYCLES);
++      core_wait(CUT_STALL_CORE_CYCLES + round / 2);
++      ready_pause = STALL_CYCLES;
++      core_wait(2);
++      reset_assert(1'b1, 1'b0, 1'b1, 1'b1);
++      send_packet(next, 0);
++      next_start = accept_count + stream_queue.size() + 1;
++      send_frame(next, PATTERN_RANGE, 0);
++      reset_release_minimum();
++
++      // The stall ends once the next start of frame has crossed.
++      wait_accepted(next_start);
++      stream_wait(LATENCY_MAX_STREAM_CYCLES);
++      core_wait(LATENCY_MAX_CORE_CYCLES - LATENCY_MIN_CORE_CYCLES);
++      if (frame_transfers.exists(cut_frame))
++        fail($sformatf("bench sequence error: frame %0d came out during the stall", cut_frame));
++      ready_pause = 0;
++      wait_drained();
++      if (!frame_transfers.exists(cut_frame))
++        fail($sformatf("frame %0d, cut after its first beat was read, did not come out", cut_frame));
++      if (failures > 0)
++        return;
++    end
++  endtask
++
 +  task automatic test_full_range();
 +    test_range_ends();
 +    test_range_switch();
 +    test_range_reset();
++    test_range_cut();
 +  endtask
 +
 +  // ===========================================================================
@@ -648,6 +989,7 @@
 +      "range_ends":   test_range_ends();
 +      "range_switch": test_range_switch();
 +      "range_reset":  test_range_reset();
++      "range_cut":    test_range_cut();
 +      "full_range":   test_full_range();
 +      default:        fail($sformatf("unknown test %s", test_name));
 +    endcase
@@ -655,7 +997,7 @@
  
    initial begin
      scan_mode      = 1'b0;
-@@ -1560,23 +1852,25 @@
+@@ -1560,23 +1924,25 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -766,24 +1108,6 @@
 + 
 +   // Output range
 +   // A frame keeps the setting that was active when its first beat left the
---- a/tests/cases/mutants/full_range_ignore_sof.diff
-+++ b/tests/cases/mutants/full_range_ignore_sof.diff
-@@ -0,0 +1,15 @@
-+# Deliberate test mutant of the output range logic, never a fix to apply.
-+# ---------------------------------------------------------------------------
-+# full_range_ignore_sof.diff : setting taken over without the frame start
-+# ---------------------------------------------------------------------------
-+--- a/rtl/tmo_output.sv
-++++ b/rtl/tmo_output.sv
-+@@ -44,7 +44,7 @@
-+   // beat, so the beats of the earlier frame still in the pipeline keep
-+   // theirs. The limit is applied ahead of the skid entry, where
-+   // m_axis_tready does not reach it.
-+-  assign in_full_range = in_sof ? full_range : lane_full_range_q;
-++  assign in_full_range = full_range;
-+ 
-+   always_ff @(posedge clk or negedge rst_n) begin
-+     if (!rst_n) begin
 --- a/tests/cases/mutants/full_range_illegal_packet.diff
 +++ b/tests/cases/mutants/full_range_illegal_packet.diff
 @@ -0,0 +1,15 @@
@@ -874,6 +1198,24 @@
 +     end else if (take_config && packet_state_q == PACKET_SECOND && beat_last && packet_good) begin
 +       shadow_full_range_q <= beat_data[16];
 +     end
+--- a/tests/cases/mutants/full_range_tag_bypass.diff
++++ b/tests/cases/mutants/full_range_tag_bypass.diff
+@@ -0,0 +1,15 @@
++# Deliberate test mutant of the output range logic, never a fix to apply.
++# ---------------------------------------------------------------------------
++# full_range_tag_bypass.diff : setting taken from the decoder, not the lane tag
++# ---------------------------------------------------------------------------
++--- a/rtl/seabreeze_tmo.sv
+++++ b/rtl/seabreeze_tmo.sv
++@@ -424,7 +424,7 @@
++     .in_data       ({4'b0000, lane1_pixel, lane0_pixel}),
++     .in_sof        (lane0_tag[1]),
++     .in_eol        (lane0_tag[0]),
++-    .in_full_range (lane0_tag[2]),
+++    .in_full_range (cfg_full_range),
++     .advance       (advance),
++     .m_axis_tdata  (m_axis_tdata),
++     .m_axis_tuser  (m_axis_tuser),
 --- a/tests/full_range_mutants.sh
 +++ b/tests/full_range_mutants.sh
 @@ -0,0 +1,78 @@
@@ -955,3 +1297,17 @@
 +  echo "FULL RANGE MUTANTS PASS"
 +fi
 +exit $status
+--- a/tests/xcheck_tb.sv
++++ b/tests/xcheck_tb.sv
+@@ -14,9 +14,9 @@
+   localparam real CORE_PERIOD_NS   = 9.434;
+   localparam real STREAM_PERIOD_NS = 13.468;
+ 
+-  // Minimum reset lengths, 2 T_s for the stream and 5 T_s + 4 T_c for the core
++  // Both resets at their minimum together, 2 T_s and 5 T_s + 3 T_c
+   localparam real STREAM_RESET_NS = 2 * STREAM_PERIOD_NS;
+-  localparam real CORE_RESET_NS   = 5 * STREAM_PERIOD_NS + 4 * CORE_PERIOD_NS;
++  localparam real CORE_RESET_NS   = 5 * STREAM_PERIOD_NS + 3 * CORE_PERIOD_NS;
+ 
+   localparam real POWER_UP_NS        = 1.0;
+   localparam int  WINDOW_CORE_CYCLES = 400;

@@ -25,6 +25,7 @@ CONTROLS = {
     "stream_reset_n": ("u_reset_ctrl.u_stream_reset_sync.sync_stage2_q", "Q"),
     "core_reset_request_n": ("u_reset_ctrl.u_core_reset_sync.sync_stage1_q", "RESET_B"),
     "core_reset_stream_n": ("u_reset_ctrl.u_core_reset_stream_sync.sync_stage2_q", "Q"),
+    "core_reset_hold": ("u_reset_ctrl.core_reset_hold_q", "Q"),
 }
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.DOTALL)
@@ -258,16 +259,33 @@ def connect(text, instance, pin_pattern, net):
     return text[:header.end()] + body + text[end:]
 
 
+def release_hold(text, instances):
+    """Text with the core reset hold kept clear, as in release 1.1."""
+    hold = find_instance(instances, CONTROLS["core_reset_hold"][0])
+    return connect(text, hold, "D", "1'b0"), hold
+
+
+def write_unheld(args):
+    """Copy without the core reset hold and with the synchronizer intact."""
+    instances = read_instances(args.netlist)
+    text, hold = release_hold(open(args.netlist).read(), instances)
+    with open(args.output, "w") as copy:
+        copy.write(text)
+    print(f"data input of {hold} tied low")
+
+
 def write_bypass(args):
     """Copy in which the core reset is taken straight from its request.
 
-    Two ungated core registers also get their data inputs tied high, so that
-    each takes a value once it is clocked out of reset. The second is cleared
-    by the synchronized stream reset instead of the core reset, so that it is
-    not cleared again when the quiet flag arrives and keeps its value.
+    The hold is kept clear as well, since it would keep the request from
+    being removed at all. Two ungated core registers also get their data
+    inputs tied high, so that each takes a value once it is clocked out of
+    reset. The second is cleared by the synchronized stream reset instead of
+    the core reset, so that it is not cleared again when the quiet flag
+    arrives and keeps its value.
     """
-    text = open(args.netlist).read()
     instances = read_instances(args.netlist)
+    text, hold = release_hold(open(args.netlist).read(), instances)
     pins_of = {name: pins for _, name, pins in instances}
     stage2 = find_instance(instances, CORE_RESET_SYNC + "sync_stage2_q")
     output, request = pins_of[stage2]["Q"], pins_of[stage2]["RESET_B"]
@@ -296,8 +314,8 @@ def write_bypass(args):
 
     with open(args.output, "w") as copy:
         copy.write(text)
-    print(f"{len(loads)} loads of {output} moved to {request}, data inputs of {stuck[0]} and {stuck[1]} tied high, "
-          f"reset of {stuck[1]} moved to {stream_reset}")
+    print(f"{len(loads)} loads of {output} moved to {request}, data input of {hold} tied low, "
+          f"data inputs of {stuck[0]} and {stuck[1]} tied high, reset of {stuck[1]} moved to {stream_reset}")
 
 
 def main():
@@ -309,9 +327,14 @@ def main():
     bypass = commands.add_parser("bypass", help="netlist copy with the core reset taken straight from its request")
     bypass.add_argument("netlist")
     bypass.add_argument("output")
+    unheld = commands.add_parser("unheld", help="netlist copy without the core reset hold")
+    unheld.add_argument("netlist")
+    unheld.add_argument("output")
     args = parser.parse_args()
     if args.command == "registers":
         write_registers(args)
+    elif args.command == "unheld":
+        write_unheld(args)
     else:
         write_bypass(args)
 
