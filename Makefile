@@ -17,6 +17,7 @@ include flow/views.mk
 include flow/revb.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/eco_checks.mk
 include tools/equiv.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -64,11 +65,12 @@ routed-sram-slew:
 # equivalence runs. Targets that share a build folder stay in one lane.
 test:
 	scripts/run_tests.sh eco-src --lanes \
-	  "function eco-latency latency-bad eco-xcheck xcheck-bad eco-setting-check eco-setting-check-bad \
-	   sync-depth sync-depth-bad eco-mutants eco-mutants-bad mutant-proofs mutant-proofs-bad" \
+	  "function eco-latency latency-bad eco-xcheck xcheck-bad \
+	   eco-sync-depth eco-sync-depth-bad eco-mutants eco-mutants-bad mutant-proofs mutant-proofs-bad" \
 	  "place check-floorplan check-regions check-regions-bad pin-report pin-report-bad early final patch \
-	   | routed routed-sram-slew spare-coverage spare-coverage-bad spare-used-bad cut-analysis cut-analysis-bad \
-	     scan-sim scan-sim-broken reset-release reset-release-bad \
+	   | routed routed-sram-slew spare-coverage spare-coverage-bad cut-analysis cut-analysis-bad \
+	     scan-sim scan-sim-broken reset-release reset-release-bad eco-cells eco-cells-bad \
+	     clock-pin-slew clock-pin-slew-bad \
 	   | revb-final revb-patch revb-compare-pins compare-pins-selftest compare-pins-bad revb-spare-coverage \
 	     revb-netlist revb-scan-sim equiv-synth eco-equiv equiv-bad"
 
@@ -79,10 +81,11 @@ test:
 # sign-off runs write their figures to runs/signoff.csv, which a release
 # run then compares with.
 signoff:
-	scripts/run_tests.sh final patch signoff-run eco-latency eco-xcheck eco-setting-check eco-mutants sync-depth scan-sim reset-release \
+	scripts/run_tests.sh final patch signoff-run eco-latency eco-xcheck eco-mutants eco-sync-depth scan-sim reset-release \
 	  eco-equiv check-floorplan check-regions pin-report cut-analysis sram-slew spare-coverage revb-final revb-patch \
 	  revb-signoff-run revb-netlist revb-check-floorplan revb-check-regions revb-compare-pins revb-sram-slew \
-	  revb-cut-analysis revb-scan-sim revb-spare-coverage
+	  revb-cut-analysis revb-scan-sim revb-spare-coverage eco-cells revb-eco-cells clock-pin-slew revb-clock-pin-slew \
+	  channel-use eco-image revb-eco-image
 
 signoff-run: $(FLOW_WORK)/patch.done $(ECO_NETLIST)
 	$(SIGNOFF) -j 8 --record

@@ -16,7 +16,7 @@ ECO_WORK    = $(ECO_DIR)/flow/seabreeze_tmo
 ECO_NETLIST = $(ECO_WORK)/results/1_synth.v
 ECO_RTL     = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-latency eco-xcheck eco-setting-check eco-setting-check-bad eco-mutants eco-mutants-bad eco-equiv patch revb-patch revb-netlist FORCE
+.PHONY: eco-src eco-synth eco-latency eco-xcheck eco-sync-depth eco-sync-depth-bad eco-mutants eco-mutants-bad eco-equiv patch revb-patch revb-netlist FORCE
 
 # ---------------------------------------------------------------------------
 # Patched sources
@@ -47,13 +47,10 @@ $(ECO_NETLIST): $(ECO_DESIGN)
 # ---------------------------------------------------------------------------
 # Own tests of the patched RTL
 # ---------------------------------------------------------------------------
-# The latency and four-state reset tests run in the copy, on its RTL.
-eco-latency eco-xcheck: eco-%: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tools/$(if $(filter latency,$*),sim,xcheck).mk BUILD=build $*
-
-# The output range setting check on every bench run, and its bad case
-eco-setting-check eco-setting-check-bad: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tools/eco_sim.mk BUILD=build $@
+# The latency, four-state reset and synchronizer depth tests run in the
+# copy, on its RTL.
+eco-latency eco-xcheck eco-sync-depth eco-sync-depth-bad: eco-%: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tools/$(if $(filter xcheck,$*),xcheck,sim).mk BUILD=build $*
 
 # The layout's netlist against the patched RTL, with the reference and the
 # synthesis stages made from the copy. The inner call must not remake the
@@ -96,47 +93,62 @@ endef
 # ---------------------------------------------------------------------------
 # ECO stage
 # ---------------------------------------------------------------------------
-# Arguments: work folder, chain list, rev A's report for rev B or empty.
+# Three steps in the layout folder given as the first argument. The first
+# session adds the new cells and routes their nets (8_1_cells). Its layout
+# is extracted as sign-off does, and the repair stage of release 1.1
+# (flow/eco.tcl) then runs on it in a folder of its own, as on a final
+# layout, and its result is 8_patch. Arguments: work folder, chain list,
+# rev A's report for rev B or empty.
 PATCH_STAGE = 8_patch
+CELLS_STAGE = 8_1_cells
+
+# The region budget is the flow's own setting, which rev B's make calls set
+# to its 63%.
+SPARE_REGION_LIMIT ?= $(shell awk '$$2 == "SPARE_REGION_LIMIT" { print $$4 }' flow/config.mk)
 
 define patch_stage
-	mkdir -p $(1)/logs
-	PATCH_INPUT=$(1)/results/$(BASE_STAGE).odb PATCH_CHAINS_IN=$(2) PATCH_PLAN=$(3) PATCH_ROUTE=$(PATCH_ROUTE) \
-	  PATCH_OUT=$(1)/results/$(PATCH_STAGE) $(PATCH_SESSION) eco/full_range.tcl > $(1)/logs/$(PATCH_STAGE).log 2>&1 || \
-	  (tail -20 $(1)/logs/$(PATCH_STAGE).log; false)
-	grep "^PATCH \(summary\|flop\|routed\)" $(1)/logs/$(PATCH_STAGE).log
-	$(if $(filter changed,$(PATCH_ROUTE)),$(call route_changed,$(1)))
-	test ! -s $(1)/results/$(PATCH_STAGE)_drc.rpt
-endef
-
-# The trial route of the changed nets alone (PATCH_ROUTE=changed): a second
-# session routes them with every other net held, and a third reads the
-# spliced DEF into the stage's database.
-define route_changed
-	PATCH_LEFS="$(LAYOUT_LEFS)" PATCH_OUT=$(1)/results/$(PATCH_STAGE) $(PATCH_SESSION) eco/trials/route_changed.tcl \
-	  > $(1)/logs/$(PATCH_STAGE)_route.log 2>&1 || (tail -20 $(1)/logs/$(PATCH_STAGE)_route.log; false)
-	grep "^ROUTE \|^SPLICE " $(1)/logs/$(PATCH_STAGE)_route.log
-	PATCH_LEFS="$(LAYOUT_LEFS)" PATCH_OUT=$(1)/results/$(PATCH_STAGE) $(PATCH_SESSION) eco/trials/layout_db.tcl \
-	  > $(1)/logs/$(PATCH_STAGE)_db.log 2>&1 || (tail -20 $(1)/logs/$(PATCH_STAGE)_db.log; false)
+	mkdir -p $(1)/logs $(1)/objects/$(CELLS_STAGE)_parasitics
+	PATCH_INPUT=$(abspath $(1))/results/$(BASE_STAGE).odb PATCH_SYNTH=$(abspath $(ECO_NETLIST)) PATCH_CHAINS_IN=$(2) \
+	  PATCH_PLAN=$(3) PATCH_OUT=$(abspath $(1))/results/$(CELLS_STAGE) PATCH_THREADS=$(PATCH_THREADS) \
+	  PATCH_REGION_LIMIT=$(SPARE_REGION_LIMIT) $(ECO_ENVIRONMENT) \
+	  $(call eco_session,$(1),eco/range_cells.tcl,$(CELLS_STAGE)) > $(1)/logs/$(CELLS_STAGE).out 2>&1 || \
+	  (tail -20 $(1)/logs/$(CELLS_STAGE).out; false)
+	grep "^PATCH \(registers\|flop\|clock_buffer\|repair\|routed\|fill\|summary\)" $(1)/logs/$(CELLS_STAGE).out
+	test ! -s $(1)/results/$(CELLS_STAGE)_drc.rpt
+	ECO_DEF=$(abspath $(1))/results/$(CELLS_STAGE).def ECO_SPEF_DIR=$(abspath $(1))/objects/$(CELLS_STAGE)_parasitics \
+	  $(ECO_ENVIRONMENT) $(ECO_EXTRACT) > $(1)/logs/$(CELLS_STAGE)_parasitics.log 2>&1
+	rm -rf $(1)_repair
+	mkdir -p $(1)_repair/results $(1)_repair/objects $(1)_repair/logs $(1)_repair/reports
+	cp -rp $(MACRO_VIEWS) $(1)/floorplan_size.mk $(1)_repair/
+	cp -p $(1)/objects/klayout* $(1)_repair/objects/
+	for extension in odb def v; do cp -p $(1)/results/$(CELLS_STAGE).$$extension $(1)_repair/results/6_final.$$extension; done
+	cp -p $(1)/results/$(BASE_STAGE).sdc $(1)_repair/results/6_final.sdc
+	ECO_INPUT_PARASITICS=$(abspath $(1))/objects/$(CELLS_STAGE)_parasitics $(ECO_ENVIRONMENT) \
+	  $(call eco_session,$(1)_repair,flow/eco.tcl,7_eco) > $(1)/logs/$(PATCH_STAGE)_repair.out 2>&1 || \
+	  (tail -20 $(1)/logs/$(PATCH_STAGE)_repair.out; false)
+	awk '/^ECO: no target/ { print } /^STAGE FIGURES 7_eco/, /^STAGE FIGURES END/ { if ($$0 !~ /^ECO cell /) print }' \
+	  $(1)/logs/$(PATCH_STAGE)_repair.out
+	for extension in odb def v sdc; do cp -p $(1)_repair/results/7_eco.$$extension $(1)/results/$(PATCH_STAGE).$$extension; done
 endef
 
 PATCH_MANIFEST ?= doc/handoff/release_1.1/seabreeze_tmo_reva.manifest
 PATCH_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
 PATCH_PLAN     ?=
-PATCH_ROUTE    ?= neighbours
 
 patch: $(FLOW_WORK)/patch.done
 
-$(FLOW_WORK)/patch.inputs: $(FLOW_WORK)/eco.done FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/$(BASE_STAGE).odb $(PATCH_CHAINS) $(PATCH_PLAN) eco/full_range.tcl eco/eco.mk tools/eco_patch.mk \
-	  $(if $(filter changed,$(PATCH_ROUTE)),eco/trials/route_changed.tcl eco/trials/splice_def.py eco/trials/layout_db.tcl))
+$(FLOW_WORK)/patch.inputs: $(FLOW_WORK)/eco.done $(ECO_NETLIST) FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/$(BASE_STAGE).odb $(ECO_NETLIST) $(PATCH_CHAINS) $(PATCH_PLAN) \
+	  eco/range_cells.tcl eco/output_spares.tcl eco/eco.mk tools/eco_patch.mk tools/eco.mk flow/eco.tcl flow/eco_targets.tcl \
+	  flow/eco_parasitics.tcl flow/global_route_prepare.tcl flow/cell_padding.tcl flow/regions.tcl $(FUNC_SDC))
 
 $(FLOW_WORK)/patch.done: $(FLOW_WORK)/patch.inputs
 	$(call check_release_base,$(FLOW_RESULTS)/$(BASE_STAGE).odb,$(PATCH_MANIFEST))
 	$(call patch_stage,$(FLOW_WORK),$(abspath $(PATCH_CHAINS)),$(if $(PATCH_PLAN),$(abspath $(PATCH_PLAN))))
+	cp -p $(FLOW_RESULTS)/$(CELLS_STAGE)_scan_chains.txt $(FLOW_RESULTS)/$(PATCH_STAGE)_scan_chains.txt
+	cp -p $(FLOW_RESULTS)/$(CELLS_STAGE)_spare_cells.txt $(FLOW_RESULTS)/$(PATCH_STAGE)_spare_cells.txt
 	$(call merge_gds,$(FLOW_RESULTS)/$(PATCH_STAGE).def,$(FLOW_RESULTS)/$(PATCH_STAGE)_merged.gds)
 	$(call copy_pin_shapes,$(FLOW_RESULTS)/$(PATCH_STAGE)_merged.gds,$(FLOW_RESULTS)/$(PATCH_STAGE).gds)
-	cp -p $(FLOW_RESULTS)/$(BASE_STAGE).sdc $(FLOW_RESULTS)/$(PATCH_STAGE).sdc
 	touch $@
 
 # Rev B's stage runs in its own work folder on its release 1.1 database,
@@ -144,7 +156,7 @@ $(FLOW_WORK)/patch.done: $(FLOW_WORK)/patch.inputs
 # takes the spare flops that rev A's report names. Every make call in rev
 # B's folder gets these settings.
 REVB_SETTINGS += PATCH_MANIFEST=doc/handoff/release_1.1/seabreeze_tmo_revb.manifest \
-  PATCH_CHAINS=$(REVA_WORK)/results/scan_chains.txt PATCH_PLAN=$(REVA_WORK)/results/$(PATCH_STAGE)_report.txt
+  PATCH_CHAINS=$(REVA_WORK)/results/scan_chains.txt PATCH_PLAN=$(REVA_WORK)/results/$(CELLS_STAGE)_report.txt
 
 revb-patch: revb-final $(REVA_WORK)/patch.done
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) patch $(REVB_KEPT)

@@ -76,12 +76,13 @@ if {[llength $listed] == 0} {
   exit 1
 }
 
-set kinds      {nand2 nor2 inv a21oi o21ai mux2 xor2 buf sdfrtp}
+set kinds      {nand2 nand3 nor2 nor3 inv a21oi o21ai mux2 xor2 buf sdfrtp}
 set missing    0
 set untied     0
 set loaded     0
 set high_ties  0
 set groups     [dict create]
+set held_kinds [dict create]
 set free_kinds [dict create]
 set used_kinds [dict create]
 set untied_spares {}
@@ -102,6 +103,7 @@ foreach entry $listed {
     }
     continue
   }
+  dict lappend held_kinds $group $kind
 
   set inputs  {}
   set outputs {}
@@ -187,8 +189,9 @@ if {[dict size $used_kinds] > 0} {
   set complete_groups {}
   dict for {group insts} $groups {
     set free [expr {[dict exists $free_kinds $group] ? [dict get $free_kinds $group] : {}}]
+    set held [expr {[dict exists $held_kinds $group] ? [lsort -unique [dict get $held_kinds $group]] : {}}]
     set complete 1
-    foreach kind $kinds {
+    foreach kind $held {
       if {$kind ni $free} {
         set complete 0
       }
@@ -197,14 +200,15 @@ if {[dict size $used_kinds] > 0} {
       lappend complete_groups $group
     }
   }
+  set columns [lmap kind $kinds { expr {$kind in [concat {*}[dict values $held_kinds]] ? $kind : [continue]} }]
   puts ""
   puts "Spares in use"
-  puts [format "%-6s %s %5s  %s" group [join [lmap kind $kinds { format %6s $kind }] " "] used complete]
+  puts [format "%-6s %s %5s  %s" group [join [lmap kind $columns { format %6s $kind }] " "] used complete]
   set totals [dict create]
   foreach group [lsort [dict keys $used_kinds]] {
     set group_used [dict get $used_kinds $group]
     set row {}
-    foreach kind $kinds {
+    foreach kind $columns {
       set count [llength [lsearch -all -exact $group_used $kind]]
       lappend row [format %6d $count]
       dict incr totals $kind $count
@@ -212,7 +216,7 @@ if {[dict size $used_kinds] > 0} {
     incr used_count [llength $group_used]
     puts [format "g%-5s %s %5d  %s" $group [join $row " "] [llength $group_used] [expr {$group in $complete_groups ? "yes" : "no"}]]
   }
-  puts [format "%-6s %s %5d" all [join [lmap kind $kinds { format %6d [dict get $totals $kind] }] " "] $used_count]
+  puts [format "%-6s %s %5d" all [join [lmap kind $columns { format %6d [dict get $totals $kind] }] " "] $used_count]
   puts [format "%d spare cells in use in %d groups, %d tie cells driving from HI, %d of %d groups still complete" \
     $used_count [dict size $used_kinds] $high_ties [llength $complete_groups] [dict size $groups]]
   puts ""
@@ -261,6 +265,7 @@ dict for {group insts} $groups {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lappend centres [list $x $y]
+  dict set group_centres $group [list $x $y]
   dict lappend region_groups [region_of $regions $x $y] $group
   if {$used_count > 0 && $group in $complete_groups} {
     lappend complete_centres [list $x $y]
@@ -339,9 +344,9 @@ dict for {region bounds} $regions {
 # ---------------------------------------------------------------------------
 # Coverage left after an ECO
 # ---------------------------------------------------------------------------
-# A complete group still has a free spare of every kind. Logic beyond the
-# reach of one is expected once an ECO has used spares near it, and cells
-# are not moved for it, so this table never fails.
+# A complete group still has a free spare of every kind that it holds.
+# Logic beyond the reach of one is expected once an ECO has used spares near
+# it, and cells are not moved for it, so this table never fails.
 if {$used_count > 0} {
   puts ""
   puts "Coverage by the [llength $complete_groups] complete groups, reported, not failed"
@@ -365,6 +370,76 @@ if {$used_count > 0} {
       puts [format "%s: %d cells beyond %s um of a complete group, the farthest %.1f um away (%s at %.1f %.1f)" \
         $region [dict get $beyond $region] $reach $distance $cell $x $y]
     }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Output stage
+# ---------------------------------------------------------------------------
+# The free spares of the groups within 250 um of the lanes' output
+# registers, against the cells that release 1.2's range patch took on rev
+# A. Reported, not failed.
+set stage_reach 250.0
+set stage_near  200.0
+set classes {
+  nand_nor {nand2 nor2 nand3 nor3 a21oi o21ai}
+  inv_buf  {inv buf}
+  mux_xor  {mux2 xor2}
+  flop     {sdfrtp}
+}
+set needed {nand_nor 91 inv_buf 67 mux_xor 22 flop 3}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_lane[01]\.out_pixel\\?\[} [$inst getName]]} {
+    lappend registers [centre $inst]
+  }
+}
+if {[llength $registers] == 0} {
+  fail "no output register of u_lane0 or u_lane1 in the layout, so the output stage's groups cannot be found"
+} else {
+  set near_groups  0
+  set reach_groups 0
+  set free_classes [dict create]
+  foreach {class members} $classes {
+    dict set free_classes $class 0
+  }
+  dict for {group place} $group_centres {
+    lassign $place x y
+    set distance [tcl::mathfunc::min {*}[lmap point $registers { expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])} }]]
+    if {$distance <= $stage_near} {
+      incr near_groups
+    }
+    if {$distance > $stage_reach} {
+      continue
+    }
+    incr reach_groups
+    if {![dict exists $free_kinds $group]} {
+      continue
+    }
+    foreach kind [dict get $free_kinds $group] {
+      foreach {class members} $classes {
+        if {$kind in $members} {
+          dict incr free_classes $class
+        }
+      }
+    }
+  }
+  puts ""
+  puts [format "Output stage: %d groups within %.0f um and %d within %.0f um of the %d lane output registers, reported, not failed" \
+    $near_groups $stage_near $reach_groups $stage_reach [llength $registers]]
+  puts [format "%-10s %6s %7s  %s" class free needed result]
+  set short {}
+  foreach {class count} $needed {
+    set result [expr {[dict get $free_classes $class] >= $count ? "fits" : "short"}]
+    if {$result eq "short"} {
+      lappend short $class
+    }
+    puts [format "%-10s %6d %7d  %s" $class [dict get $free_classes $class] $count $result]
+  }
+  if {[llength $short] == 0} {
+    puts "The range patch's cells fit in the free spares of the output stage's groups."
+  } else {
+    puts "The range patch's cells do not fit in the free spares of the output stage's groups ([join $short {, }] short)."
   }
 }
 

@@ -70,10 +70,10 @@ pin-report-bad: $(FLOW_WORK)/place.done
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
-# The list is the one that the spare stage wrote, and the reach is the
-# flow's own setting.
+# The list is the one that the ECO stage wrote, with release 1.1's groups
+# and those it added, and the reach is the flow's own setting.
 SPARE_DEF    ?= $(FLOW_RESULTS)/$(FINAL_STAGE).def
-SPARE_LIST   ?= $(FLOW_RESULTS)/spare_cells.txt
+SPARE_LIST   ?= $(FLOW_RESULTS)/$(FINAL_STAGE)_spare_cells.txt
 SPARE_REACH  ?= $(shell awk '$$2 == "SPARE_REACH" { print $$4 }' flow/config.mk)
 SPARE_REGION ?= centre_lower
 SPARE_DIR    ?= $(CHECKS_DIR)/spares

@@ -66,7 +66,7 @@ revb-check-regions:
 # Rev B must hold every spare cell of rev A's list.
 revb-spare-coverage:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) spare-coverage REGION_LIMIT=63 SPARE_DIR=$(CHECKS_DIR)/spares_revb \
-	  SPARE_LIST=$(REVA_WORK)/results/spare_cells.txt $(REVB_KEPT)
+	  SPARE_LIST=$(REVA_WORK)/results/$(FINAL_STAGE)_spare_cells.txt $(REVB_KEPT)
 
 revb-compare-pins:
 	$(MAKE) --no-print-directory compare-pins REVB_DEF=$(REVB_WORK)/results/$(FINAL_STAGE).def

@@ -9,7 +9,7 @@
 # ---------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/seabreeze_tmo_func.sdc", "constraints/seabreeze_tmo_range.sdc"]
+sdc  = ["constraints/seabreeze_tmo_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -5,8 +5,8 @@ include = ["signoff/seabreeze_tmo.limits.toml", "signoff/seabreeze_tmo_common.to
 patience = 4
 
 # Rev B is rev A's release 1.1 database placed again in the narrower outline,
-# in a work folder of its own, with release 1.2's patch wired onto its own
-# spare cells. The patched RTL and its synthesis are rev A's.
+# in a work folder of its own, with release 1.2's cells added to it. The
+# patched RTL and its synthesis are rev A's.
 design = "build/eco/design.json"
 
 [vars]
@@ -20,17 +20,16 @@ def   = "$work/results/$stage.def"
 gds   = "$work/results/$stage.gds"
 
 # ---------------------------------------------------------------------------
-# Frozen base layers
+# Frozen placement
 # ---------------------------------------------------------------------------
-# As for rev A, the patch changes wires and vias up to met4 alone, and via4
-# and met5 are held. The rule
-# that rev B's netlist is rev A's apart from repair is checked by
-# signoff/seabreeze_tmo_revb_netlist.toml.
+# As for rev A, every release 1.1 cell of rev B keeps its master and place,
+# and via4 and met5 are held. The rule that rev B's netlist is rev A's
+# apart from repair is checked by signoff/seabreeze_tmo_revb_netlist.toml.
 [frozen]
 start  = "$work/results/$base_stage.def"
-keep   = ["base_layers", "pins", "outline"]
+keep   = ["placement", "pins", "outline"]
 layers = ["via4", "met5"]
-reason = "release 1.2 is a metal-only ECO on rev B's release 1.1 layout: spare cells are connected by new wires, and cell pins are reached through li1 and mcon"
+reason = "release 1.2 is an all-layer ECO of rev B's release 1.1 layout: new cells go on free sites, fill leaves only where they need sites, and the router may move neighbouring nets on met1 to met4"
 
 # ---------------------------------------------------------------------------
 # Targets of rev B
