@@ -85,7 +85,7 @@ signoff:
 	  eco-equiv check-floorplan check-regions pin-report cut-analysis sram-slew spare-coverage revb-final revb-patch \
 	  revb-signoff-run revb-netlist revb-check-floorplan revb-check-regions revb-compare-pins revb-sram-slew \
 	  revb-cut-analysis revb-scan-sim revb-spare-coverage eco-cells revb-eco-cells clock-pin-slew revb-clock-pin-slew \
-	  channel-use eco-image revb-eco-image
+	  channel-use eco-image revb-eco-image route-change revb-route-change patch-paths revb-patch-paths
 
 signoff-run: $(FLOW_WORK)/patch.done $(ECO_NETLIST)
 	$(SIGNOFF) -j 8 --record

@@ -120,3 +120,30 @@ revb-eco-cells:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) eco-cells CHECKS_DIR=$(CHECKS_DIR)/revb $(REVB_KEPT)
 
 .PHONY: eco-cells eco-cells-bad revb-eco-cells
+
+# ---------------------------------------------------------------------------
+# Nets routed again and the worst paths of the change
+# ---------------------------------------------------------------------------
+# Both read the layouts of the stage; the paths use the parasitics that
+# clock-pin-slew extracted from the final layout.
+route-change: $(FLOW_WORK)/patch.done
+	mkdir -p $(CHECKS_DIR)
+	python3 eco/route_change.py $(FLOW_RESULTS)/$(BASE_STAGE).def $(FLOW_RESULTS)/$(PATCH_STAGE).def \
+	  | tee $(CHECKS_DIR)/route_change.txt
+
+define patch_paths_run
+	PATHS_LEFS="$(LAYOUT_LEFS)" PATHS_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
+	  PATHS_DEF=$(FLOW_RESULTS)/$(PATCH_STAGE).def PATHS_SPEF=$(CLOCK_SLEW_DIR)/after/$(1).spef PATHS_SDC=$(FUNC_SDC) \
+	  PATHS_CORNER=$(1) PATHS_DELAY=$(2) openroad -no_init -no_splash -threads 4 -exit eco/patch_paths.tcl
+endef
+
+patch-paths: $(FLOW_WORK)/patch.done
+	test -s $(CLOCK_SLEW_DIR)/after/ss_100C_1v60.spef
+	$(call patch_paths_run,ss_100C_1v60,max) > $(CLOCK_SLEW_DIR)/patch_paths_ss.txt 2>&1
+	$(call patch_paths_run,ff_n40C_1v95,min) > $(CLOCK_SLEW_DIR)/patch_paths_ff.txt 2>&1
+	grep -h -A8 "^PATCH PATHS\|^Endpoint" $(CLOCK_SLEW_DIR)/patch_paths_ss.txt $(CLOCK_SLEW_DIR)/patch_paths_ff.txt | head -40
+
+revb-route-change revb-patch-paths: revb-%:
+	$(MAKE) --no-print-directory $(REVB_SETTINGS) $* CHECKS_DIR=$(CHECKS_DIR)/revb $(REVB_KEPT)
+
+.PHONY: route-change patch-paths revb-route-change revb-patch-paths

@@ -101,3 +101,32 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL ties s
 module = "tmo_expand_grid"
 text   = ["else if (row_first > signed'(13'(row_limit)))"]
 reason = "the line stays below HEIGHT, so (2 line - 1) >> (LEVEL + 2) never exceeds row_limit = (HEIGHT - 1) >> (LEVEL + 1)"
+
+# ---------------------------------------------------------------------------
+# Targets of release 1.2's ECO
+# ---------------------------------------------------------------------------
+# No release 1.1 cell moves, is resized or is removed (fill is not counted).
+# The ECO adds 86 logic cells and 132 spare cells in both revisions, and the
+# leaf buffers and repair buffers that its layout needs, a few at most. The
+# router routes the changed nets again, about 245, and moves some of their
+# neighbours, so fewer than 600 nets may change.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+min    = 218
+max    = 230
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 600
