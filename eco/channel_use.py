@@ -82,9 +82,11 @@ def main():
         sys.exit("usage: channel_use.py DEF MACRO_A MACRO_B [DEF ...]")
     macro_names = sys.argv[2:4]
     paths = [sys.argv[1]] + sys.argv[4:]
-    print(f"{'layout':40s} {'layer':5s} {'tracks':>6s} {'used_um':>9s} {'capacity_um':>11s} {'use_%':>6s}")
+    print(f"{'layout':24s} {'layer':5s} {'tracks':>6s} {'used_um':>9s} {'capacity_um':>11s} {'use_%':>6s}")
     for path in paths:
         units, macros, tracks, wires = read_def(path, macro_names)
+        parts = path.split("/")
+        label = "/".join(parts[-4:-3] + [parts[-1].rsplit(".", 1)[0]])
         first, second = (macros[name] for name in macro_names)
         left, right = max(first[0], second[0]), min(first[2], second[2])
         bottom, top = min(first[3], second[3]), max(first[1], second[1])
@@ -102,8 +104,8 @@ def main():
             along = (right - left) if axis == "Y" else (top - bottom)
             capacity = crossing * along / units
             used = sum(clipped_length(segment, box) for segment in wires[layer]) / units
-            print(f"{path[-40:]:40s} {layer:5s} {crossing:6d} {used:9.0f} {capacity:11.0f} {100 * used / capacity:6.1f}")
-        print(f"{path[-40:]:40s} channel {(right - left) / units:.1f} x {(top - bottom) / units:.1f} um")
+            print(f"{label:24s} {layer:5s} {crossing:6d} {used:9.0f} {capacity:11.0f} {100 * used / capacity:6.1f}")
+        print(f"{label:24s} channel {(right - left) / units:.1f} x {(top - bottom) / units:.1f} um")
 
 
 main()

@@ -147,3 +147,24 @@ revb-route-change revb-patch-paths: revb-%:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) $* CHECKS_DIR=$(CHECKS_DIR)/revb $(REVB_KEPT)
 
 .PHONY: route-change patch-paths revb-route-change revb-patch-paths
+
+# ---------------------------------------------------------------------------
+# Region density before and after the ECO
+# ---------------------------------------------------------------------------
+# The project's region check on release 1.1's final layout and on the ECO's,
+# by the specification's count (section 12.3), which leaves out the layout's
+# own buffers and the ECO's gates named eco_*, and counts its registers and
+# spare groups. The budgets hold at the start of placement, so here the
+# densities are recorded against no limit.
+eco-regions: REGION_LIMIT = 100
+eco-regions: $(FLOW_WORK)/patch.done
+	mkdir -p $(CHECKS_DIR)/eco_regions
+	for stage in $(BASE_STAGE) $(PATCH_STAGE); do \
+	  $(call region_check,$(FLOW_RESULTS)/$$stage.def,$(CHECKS_DIR)/eco_regions/$$stage.log) || exit 1; \
+	  echo "== $$stage"; grep -v "^\[\|^$$" $(CHECKS_DIR)/eco_regions/$$stage.log | tail -9; \
+	done
+
+revb-eco-regions:
+	$(MAKE) --no-print-directory $(REVB_SETTINGS) eco-regions CHECKS_DIR=$(CHECKS_DIR)/revb $(REVB_KEPT)
+
+.PHONY: eco-regions revb-eco-regions

@@ -638,7 +638,9 @@ foreach flop $flops {
     dict lappend twin_leaves [$leaf getName] $inst
   }
 
-  # Chain register on the same leaf, nearest first
+  # Chain register on the same leaf, nearest first. Rev A's report names
+  # the flops as the netlist does, without escapes.
+  set plan_key [string map {\\ {}} $name]
   set next ""
   set next_distance 1e30
   foreach row $chain_rows {
@@ -647,15 +649,15 @@ foreach flop $flops {
       continue
     }
     set candidate [$block findInst $name_in_chain]
-    if {[dict exists $plan_chain $name]} {
-      if {$name_in_chain ne [dict get $plan_chain $name]} {
+    if {[dict exists $plan_chain $plan_key]} {
+      if {$name_in_chain ne [dict get $plan_chain $plan_key]} {
         continue
       }
     } elseif {[after_first_stage $candidate]} {
       continue
     }
     set gap [distance $spot [centre $candidate]]
-    if {![dict exists $plan_chain $name] && [pin_net $candidate CLK] ne $leaf && $leaf_distance <= $leaf_reach} {
+    if {![dict exists $plan_chain $plan_key] && [pin_net $candidate CLK] ne $leaf && $leaf_distance <= $leaf_reach} {
       set gap [expr {$gap + 1000.0}]
     }
     if {$gap < $next_distance} {
