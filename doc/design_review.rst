@@ -490,3 +490,202 @@ the spare cells, found the cases listed below.
        3.952 ns with the first patch).
      - Run 30 (run record 22), and runs 25 and 27 (run record 21),
        ``clock_latency_ns`` of each sign-off report.
+
+==========================
+7 Review of release 1.2
+==========================
+
+Release 1.2 became an ECO of release 1.1 in all layers, which changed
+sections 10.4, 10.5 and 14 of the specification and added the ECO method of
+section 14.4. The findings that led to it, R5-1 to R5-4, came from the
+metal-only attempt (run records 21 to 23). A reviewer with no part in the
+changed plan then worked concrete cases through those sections alone, with
+the findings R6-1 to R6-11. Both sets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The spare plan counted logic per tile and left the output stage, where
+       the first late change landed, too few and too weak spares: 12 groups
+       within 200 um, 72 of the 91 NAND, NOR and three-input gates that the
+       range limit needed, and x1 drivers on nets of 100 to 180 fF.
+     - high
+     - Six groups of an output stage mix (specification, section 14.3),
+       ``g084`` to ``g089``, with the same names in both revisions, take
+       the output stage from 12 to 18 groups within 250 um in both. The
+       plan of section 14.1 now weighs the units where a late change is
+       likeliest. The range limit's mix fits in the 18 groups.
+     - ``make spare-coverage`` and ``revb-spare-coverage`` (output stage
+       section), the ECO stage's figures, run 33 (run record 24).
+   * - R5-2
+     - The output stage's channel between ``u_lb2`` and ``u_lb3`` has no
+       free tracks for a late change: routed with every other net held,
+       the patch lost 7.86 ns on rev A and could not be routed on rev B.
+     - medium
+     - The channel's use per layer before and after the ECO is recorded,
+       and section 12.2 says what a later floorplan should reserve there.
+       No macro moves in this release.
+     - ``make channel-use``, run 33 (run record 24).
+   * - R5-3
+     - A two-cycle setup exception from the active range setting existed
+       only because that flop sat 1 mm from the output stage on a spare.
+     - medium
+     - The exception and ``constraints/seabreeze_tmo_range.sdc`` are
+       removed. The setting now travels with the start of frame beat
+       (R6-1), so no path of it crosses the die, and every path of the
+       change meets setup in one cycle.
+     - Sign-off's slack check in ``make signoff``, runs 33 and 34.
+   * - R5-4
+     - The lanes' setting flop had a clock pin slew of 149.5 ps against the
+       150 ps limit at tt, its leaf pin 61 um away.
+     - medium
+     - The setting register is gone: each beat now carries its frame's
+       setting (R6-1), so the output stage needs no register of its own. A
+       new flop whose nearest leaf pin is more than 40 um away would get a
+       leaf buffer of its own, and every new flop must be within release
+       1.1's worst clock pin slew at each corner.
+     - ``make clock-pin-slew`` and ``revb-clock-pin-slew`` (every corner),
+       ``make clock-pin-slew-bad``, run 33 (run record 24).
+   * - R4-2
+     - See section 6.
+     - medium
+     - Closed: the one-flop hold of the internal core reset is in the
+       release 1.2 RTL (specification, section 10.4), and the reset release
+       test fails on any release of the internal core reset inside a
+       removal.
+     - ``make reset-release`` (no early release in any order) and
+       ``make reset-release-bad`` in ``make test`` and ``make signoff``,
+       run 33 (run record 24).
+   * - R4-3
+     - See section 6.
+     - medium
+     - Still open, with its figures after the ECO in run record 24.
+     - ``clock_arrival_core_clk`` figures of the sign-off reports, run 34.
+   * - R6-1
+     - A stream reset cuts frame F1 just after its start of frame beat is
+       read, while ``m_axis_tready`` stalls the pipeline. The flush runs on
+       during the stall, a packet and F2's start of frame arrive, and F2's
+       start of frame is read within a few advancing cycles after the
+       stall, while F1's first beat is still in the lanes. That beat takes
+       F2's ``FULL_RANGE``, and the setting checker, which looks only at the
+       edge before the capture, does not see it.
+     - high
+     - Fixed in the release 1.2 RTL: the luma stage registers the active
+       setting beside the start and end flags of every beat, lane 0 carries
+       it as a third tag bit, and the output stage limits each beat by its
+       own bit (specification, section 8.3). The output stage's own setting
+       register and its mux are gone, and with them the mutant
+       ``full_range_ignore_sof``, whose line no longer exists. The ECO
+       builds the 23 carrying registers as twins of the start of frame
+       registers. The setting checker, which served only the two-cycle
+       exception of R5-3, is retired.
+     - A bench scenario in the ``full_range`` run (stream reset with the
+       pipeline stalled, a new setting and start of frame read while the
+       cut frame's first beat is in the lanes) and the mutant
+       ``full_range_tag_bypass``, which restores the old connection and
+       must fail it (``make eco-mutants``); run 33 (run record 24).
+   * - R6-2
+     - Step 4 of the ECO picks a clock leaf by distance alone. Near the
+       lanes' output registers the nearest sinks sit behind the lane clock
+       gates, which are closed while the core is in reset, so the core reset
+       hold would never be set on such a leaf.
+     - medium
+     - The stage takes leaves of the ungated core clock tree only and stops
+       if the synthesized netlist clocks a new register by anything but
+       ``core_clk``. Sign-off's equivalence check compares clocks.
+     - ``eco/range_cells.tcl`` (register clock check), sign-off ``equiv``,
+       runs 33 and 34.
+   * - R6-3
+     - Step 8 repairs setup targets, which may resize a release 1.1 cell,
+       against the rule that every release 1.1 cell keeps its master and
+       place, and nothing checks them after step 8.
+     - medium
+     - Section 14.4 now says that only repair may resize a release 1.1
+       cell, which is then counted with its path, and that no release 1.1
+       cell moves. The frozen check's ``placement`` and the goal on
+       ``cells_moved`` hold this at sign-off. Step 8 found no target on
+       either revision.
+     - Sign-off ``frozen`` and ``goals``, runs 33 and 34.
+   * - R6-4
+     - The start check compares the database's SHA-256 sum with release
+       1.1's manifest, and a clean checkout that did not rebuild it byte for
+       byte would stop the ECO.
+     - medium
+     - Section 14.4 cites the clean rebuilds that matched the manifests
+       (runs 20, 22 and 32) and says that the stage stops otherwise.
+     - The start check in ``make patch`` and ``make revb-patch``, run 34.
+   * - R6-5
+     - With the core reset leading the stream reset by almost the whole
+       5 T_s + 3 T_c, the hold cannot be set before ``core_rst_n`` rises,
+       and the request gives a runt pulse.
+     - medium
+     - Section 10.5 gives 5 T_s + 3 T_c only where ``s_axis_aresetn`` falls
+       no later than ``core_rst_n``, and 5 T_s + 4 T_c otherwise. The reset
+       release test runs the core-first order.
+     - ``make reset-release``, run 33 (run record 24).
+   * - R6-6
+     - The reset release test never ran the tightest order of section
+       10.4, the stream reset leading by 2 T_s with the earliest stream
+       synchronizer release.
+     - medium
+     - The test sweeps the stream lead up to 2 T_s with that release and
+       reports the least margin reached.
+     - ``make reset-release``, run 33 (run record 24).
+   * - R6-7
+     - A flop on a leaf buffer of its own has no register on its leaf to
+       be stitched in front of, and rev B's copied chain places may lie on
+       other leaves.
+     - low
+     - Section 14.4 states the rule for that case (the nearest register
+       at all). Shift timing across leaves is held by sign-off's timing of
+       the shift mode.
+     - Sign-off ``slack`` in the shift mode, ``make scan-sim`` and
+       ``revb-scan-sim``, run 34.
+   * - R6-8
+     - The ECO adds clock sinks and lets the router move clock nets, and no
+       step rechecks the clock slew.
+     - low
+     - Sign-off's clock check reads every clock pin, and the project's
+       clock pin slew check compares each new flop with release 1.1's
+       worst at every corner.
+     - Sign-off ``clocks``, ``make clock-pin-slew``, runs 33 and 34.
+   * - R6-9
+     - Rev B's group ``g084`` spreads 43.7 um from its centre, more than
+       the half diagonal of the 50 um square whose free area the rule
+       checks.
+     - low
+     - None. The spread is recorded for each group, and the coverage
+       check counts each group by its centre.
+     - ``make revb-spare-coverage``, run 33 (run record 24).
+   * - R6-10
+     - Rev B's centre upper region stands above its 63% budget since
+       release 1.1 by the review's own count, and the ECO adds decoder
+       cells there.
+     - low
+     - None to the plan: the budgets of section 12.3 hold at the start of
+       placement, where rev B's centre upper region stood at 62.89% in
+       release 1.1. Counted the same way on the final layouts, that region
+       is at 63.34% in release 1.1 and 63.50% in release 1.2, which adds
+       the decoder's field, the luma twins and part of lane 0's twins
+       there, and no spare group. The record gives every region before and
+       after.
+     - ``make revb-eco-regions`` and ``revb-check-regions``, run 33 (run
+       record 24).
+   * - R6-11
+     - The hold flop samples the internal core reset, which asserts
+       asynchronously, with one flop.
+     - low
+     - None to the design. The flop's input is the output of the core
+       reset synchronizer, which releases on ``core_clk``. Its assertion
+       is asynchronous, and a flop that goes metastable then settles within
+       the cycle while the internal core reset stays asserted, so the
+       request is held one cycle later at worst. Section 10.4 counts that
+       cycle.
+     - Sign-off ``crossings``, run 34.

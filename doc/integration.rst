@@ -287,23 +287,21 @@ The utilization figures are the specification's, on the placed layout.
 11 Spare cells
 ==============
 
-Both revisions carry 83 groups of spare cells for a fix in the metal and via
-layers after the base layers are released. Each group holds two NAND2, two
-NOR2, two inverters, an AND-OR-invert, an OR-AND-invert, a 2:1 mux, an XOR,
-a buffer and two reset scan flops, with every input tied low by the group's
-own tie cells and every output open (specification, section 14). The cells
-are named ``spare_g<group>_<cell>_<index>`` and listed with their masters in
-``results/spare_cells.txt`` of rev A's work folder. Rev B holds the same
-instances. The free spare flops are outside the scan chains, and their clock
-pins are tied low, so a fix that uses one must join its clock pin to a leaf
-of the tree. A metal-only fix keeps the block's pins and outline, so the
-chip sees only new views.
-
-Release 1.2 uses 183 of the spares in rev A and 179 in rev B for the range
-limit of section 12, three of them flops that now sit in scan chains 0 and
-6, which grow to 1,524 registers each (rev A and rev B alike). The stage's
-report, ``results/8_patch_report.txt`` of each revision's work folder, names
-every spare that it used.
+Both revisions carry 83 groups of spare cells from release 1.1 for a fix in
+the metal and via layers after the base layers are released. Each holds two
+NAND2, two NOR2, two inverters, an AND-OR-invert, an OR-AND-invert, a 2:1
+mux, an XOR, a buffer and two reset scan flops. Release 1.2 adds six groups
+beside the lanes' output registers, ``g084`` to ``g089``, with more NAND,
+NOR and three-input gates and x2 and x4 drivers (Seabreeze-TMO
+Specification, sections 14.1 and 14.3). Every input of a spare is tied low
+by its group's own tie cells and every output is open. The cells are named
+``spare_g<group>_<cell>_<index>`` and listed with their masters in
+``results/8_patch_spare_cells.txt`` of each revision's work folder, and
+both revisions hold the same instances. The free spare flops are outside
+the scan chains, and their clock pins are tied low, so a fix that uses one
+must join its clock pin to a leaf of the tree. A metal-only fix keeps the
+block's pins and outline, so the chip sees only new views. Release 1.2 uses
+no spare.
 
 =================================
 12 Output range from release 1.2
@@ -318,14 +316,13 @@ first beat of the next frame at the output port and holds for the whole
 frame (Seabreeze-TMO Specification, section 8.3). The ports, latency,
 throughput and pins are those of release 1.1.
 
-The change is made in the metal layers of release 1.1's layouts, so the
-chip sees new views only. The active setting reaches the output stage
-through about 1 mm of spare cells, and its paths have two core cycles for
-setup (``constraints/seabreeze_tmo_range.sdc``), which a timing run of the
-chip that reads the block's netlist must apply too. Release 1.2 is not
-signed off: its patch misses setup at ss_100C_1v60 by 0.65 ns in rev A
-and 6.55 ns in rev B on the limited output bits, and some of its nets
-break the slew and capacitance limits there (run record 22). Until a
-base-layer revision or a smaller patch closes it, the chip should keep
-release 1.1's views.
+Release 1.2 is a base-layer revision: its new cells stand on release 1.1's
+free sites, and every mask changes against release 1.1, so the chip takes
+release 1.2's GDS whole, with its new views. The pins, the outline, the SRAM
+places, the power grid and every release 1.1 cell's place are those of
+release 1.1 in each revision. The setting travels with the start of frame
+beat through the lanes, and no path of it has a timing exception. Release
+1.2 also holds the internal core reset once it has asserted until
+``core_rst_n`` rises (specification, section 10.4), and ``core_rst_n``
+keeps its minimum of 5 T_s + 4 T_c.
 

@@ -61,9 +61,10 @@ pins keep their order and spacing along the new edge.
 
 Release 1.2 adds the ``FULL_RANGE`` field (section 8.3), because the encoder
 now carries the output over a serial video link that reserves the codes 0 to
-3 and 1020 to 1023 for timing references. It is made as a metal-only change
-on the spare cells of section 14 in both revisions, and it leaves the ports,
-the latency and the throughput as they were.
+3 and 1020 to 1023 for timing references, and a hold of the internal core
+reset (section 10.4). It is made as an ECO of release 1.1 in all layers in
+both revisions (section 14.4): every release 1.1 cell keeps its place, and
+the ports, pins, outline, latency and throughput stay as they were.
 
 ====================
 2 Units and pipeline
@@ -499,27 +500,24 @@ decoder reads the start of frame beat from the FIFO, a few cycles after the
 other fields become active at the frame announce. No configuration beat can
 be read between the two, so every frame sees one set of values.
 
-At the output the setting follows the frame. The output stage takes a
-frame's setting over with the frame's first beat and keeps it until the next
-first beat, so the beats of the earlier frame that are still in the pipeline
-keep the earlier setting, however short the blanking. The active copy must
-still hold the frame's value when that first beat reaches the output stage.
-The beat reaches the output port register 24 advancing cycles after the
-cycle in which it is read (section 2.2), and at most one beat is read in
-each cycle. A start of frame is only on the first beat of a line, and a line
-has at least 32 beats (W is at least 64), so at least 31 more beats are read
-before the next start of frame. That start of frame is therefore read only
-after the frame's first beat has passed the output stage.
+At the output the setting follows the frame. The luma stage registers the
+active copy beside the start and end flags of every beat, and the lanes
+carry it as a third tag bit, so each beat reaches the output stage with the
+setting that was active when it was read. The active copy changes only
+when a start of frame beat is read, at the same edge, so every beat of a
+frame carries that frame's setting, and the output stage limits each beat
+by its own bit. The beats of the earlier frame that are still in the
+pipeline keep the earlier setting, however short the blanking and whatever
+is read behind them. The skid entry also loads while no beat is offered,
+and that value is never used.
 
-The active copy therefore changes some 24 advancing cycles before the
-output stage takes the frame's first beat, and stalls only lengthen that
-time. The functional constraints of release 1.2 give the paths from the
-active copy into the output stage two core cycles for setup, since in
-release 1.2 they cross about 1 mm of spare cells. A checker bound into the
-output stage asserts this in every bench run: when the stage takes a first
-beat with the setting, the setting did not change at the edge before. The
-skid entry also loads while no beat is offered, and that value is never
-used.
+This also holds after a stream reset. Its flush discards the unread beats of
+the frame that it cuts, and a configuration packet and the next start of
+frame can then be read while the cut frame's first beat is still in the
+lanes, for example after a stall of ``m_axis_tready`` during which the flush
+ran on. The cut frame's beats keep their own setting. The other fields that
+become active at the frame announce reach such beats in the lanes as in
+release 1.1.
 
 After a complete frame the next start of frame also waits for the grid flush
 (Seabreeze-TMO Interface, section 7.5). The beats of two frames therefore
@@ -708,18 +706,70 @@ for the quiet flag. The internal core reset clears the flush controller on
 both sides, so a flush that has started is abandoned and both pointers restart
 at zero. The two resets may be released in either order.
 
-Once the synchronized stream reset is released, the request is held only by
-the quiet flag of section 10.3. If the stream reset is released before the
-quiet flag reaches the core, the request is removed until the flag arrives,
-and the internal core reset can be released within that time. When the flag
-arrives the internal core reset asserts again at once. It is then released
-two ``core_clk`` edges after ``core_rst_n`` rises, as in section 10.3.
+In release 1.2 the internal core reset also holds its own request. A
+``core_clk`` flop without reset (``u_reset_ctrl.core_reset_hold_q``) samples
+the internal core reset at every edge, and once it has seen the reset
+asserted it keeps the request low for as long as ``core_rst_n`` is low. The
+release of the synchronized stream reset therefore cannot remove the request,
+and the internal core reset stays asserted until two ``core_clk`` edges after
+``core_rst_n`` rises, whichever port is released first. The hold clears at
+the third edge. It has no effect while ``core_rst_n`` is high or
+``scan_mode`` is 1, so a reset of one domain alone and scan mode are as in
+release 1.1. The one difference is that a core reset that starts before the
+hold has cleared asserts the internal core reset at once, while
+``s_axis_tready`` is still low from the reset before.
 
-The longest removal of the request for each order is listed below. Both
-clocks are at their nominal periods and each reset is held for at least its
-minimum of section 10.5. The 0.5 ns is the largest difference between the
-paths of the quiet flag and the request in the ss_100C_1v60 and ff_n40C_1v95
-timing of the release 1.1 layout, which also gives the pulse widths.
+The internal core reset asserts asynchronously to ``core_clk``, so the first
+sample of the hold can fall inside the setup window of its flop. The
+synchronized stream reset still holds the request at that time, and a lost
+first sample means that the assertion came just before that edge, so the
+next edge follows within T_c. The hold is therefore set at most T_c + d after
+the request falls, where d is the delay from the port through the request
+and the clear of the synchronizer to the hold flop, plus the flop's own
+clock-to-output delay. The request falls with ``core_rst_n`` where the stream
+reset is asserted first or together with it. Where the core reset leads, it
+falls with ``s_axis_aresetn`` or with the quiet flag, whichever comes first.
+The synchronized stream reset must stay low until the hold is set. Its
+shortest time low after the request falls, and the margin that this leaves,
+are listed below for the orders of the reset release test.
+
+=============================================== ================= ==================
+Order                                           Stream reset low  Margin of the hold
+=============================================== ================= ==================
+Both asserted together, stream reset released   3 T_s (40.4 ns)   3 T_s - T_c - d
+at its 2 T_s minimum                                              (31.0 ns - d)
+Stream reset asserted up to 2 T_s before the    T_s (13.5 ns)     T_s - T_c - d
+core reset and released at 2 T_s                                  (4.0 ns - d)
+Core reset asserted first, stream reset         3 T_s (40.4 ns)   3 T_s - T_c - d
+asserted inside it and released at 2 T_s                          (31.0 ns - d)
+=============================================== ================= ==================
+
+The delay d is a few cells long. It has not yet been read from the timing of
+a release 1.2 layout.
+
+Where ``s_axis_aresetn`` rises before ``core_rst_n`` falls, the resets are
+not asserted together, but the synchronized stream reset can still be low when
+``core_rst_n`` falls and rise before the hold is set. The internal core reset
+can then assert briefly and be released again before the quiet flag asserts
+it, as in release 1.1. With ``core_rst_n`` held for the minimum of a core reset
+alone, the core at its release is as after a core reset alone. The reset
+release test does not run this order.
+
+Release 1.1 has no hold. Once the synchronized stream reset is released, the
+request is held only by the quiet flag of section 10.3. If the stream reset is
+released before the quiet flag reaches the core, the request is removed until
+the flag arrives, and the internal core reset can be released within that
+time. When the flag arrives the internal core reset asserts again at once. It
+is then released two ``core_clk`` edges after ``core_rst_n`` rises, as in
+section 10.3.
+
+The longest removal of the request in release 1.1 for each order is listed
+below. Both clocks are at their nominal periods and each reset is held for at
+least its release 1.1 minimum of section 10.5. The 0.5 ns is the largest
+difference between the paths of the quiet flag and the request in the
+ss_100C_1v60 and ff_n40C_1v95 timing of the release 1.1 layout, which also
+gives the pulse widths. In release 1.2 the request is not removed in any of
+these orders.
 
 =========================================== ============================= ======================================
 Order                                       Request removed for at most   Internal core reset in the removal
@@ -746,49 +796,100 @@ the request again, and the pulse ends before the next ``core_clk`` edge. The
 margin is smaller than the on-chip variation of the two paths, so a release
 for one ``core_clk`` edge cannot be excluded in this order either.
 
-Where the internal core reset is released inside a removal, the core starts
-from its reset state with ``s_axis_tready`` low and the FIFO empty, so no
-input reaches it. In the second and third orders of the table, registers with
-a reset can be clocked out of reset for up to three ``core_clk`` edges while
-the core is idle, but they stay at their reset values and no SRAM is written.
-The stream copy of the core reset can be released inside a removal as well,
-and the stream registers that it clears also stay at their reset values. At
-the end of a removal every register with a reset is cleared again, so no state
-is kept and the core at the release of ``core_rst_n`` is as after a core reset
-alone. Registers without a reset can change, but they hold no defined value
-after a reset in any case.
+Where the internal core reset of release 1.1 is released inside a removal,
+the core starts from its reset state with ``s_axis_tready`` low and the FIFO
+empty, so no input reaches it. In the second and third orders of the table,
+registers with a reset can be clocked out of reset for up to three
+``core_clk`` edges while the core is idle, but they stay at their reset values
+and no SRAM is written. The stream copy of the core reset can be released
+inside a removal as well, and the stream registers that it clears also stay at
+their reset values. At the end of a removal every register with a reset is
+cleared again, so no state is kept and the core at the release of
+``core_rst_n`` is as after a core reset alone. Registers without a reset can
+change, but they hold no defined value after a reset in any case.
 
 The reset release test (``tests/reset_release_tb.sv``) runs the orders of the
-table on the routed netlist, with every cell given a delay of 1 ns, and
-observes the reset pin and output of every ``core_clk`` register with a
-reset. A pulse that no ``core_clk`` edge meets therefore shows as 1 ns wide.
-The test fails if an SRAM is written during the reset, or if a register that
-has left reset, or a stream register cleared by the stream copy, holds a
-value other than its reset value when ``core_rst_n`` is released. Its results
-on the netlists of releases 1.1 and 1.2, with 238 orders each, are listed
-below. The three registers that release 1.2 adds for ``FULL_RANGE`` are on
-the internal core reset and are among those observed.
+tables on a netlist and observes the reset pin and output of every
+``core_clk`` register with a reset. Every flop and latch is given a delay of
+1 ns and every other cell none, so a pulse that no ``core_clk`` edge meets
+shows as 1 ns wide, and the buffers and clock tree of a layout do not change
+the timing. The hold flop has no reset, so the test reads it as a control
+signal and does not count it among the registers. Each reset is held for its
+release 1.2 minimum of section 10.5, and a random part of a stream period is
+added to the core reset. The orders are listed below.
 
-============================================= =========== ===========
-Result                                        Release 1.1 Release 1.2
-============================================= =========== ===========
-``core_clk`` registers observed               848         851
-Orders with an early release                  77          77
-Longest early release, in unit delays         29.3 ns     29.3 ns
-Most ``core_clk`` edges in one release        3           3
-Registers clocked out of reset                509         512
-Registers that kept a value                   0           0
-SRAM writes during the reset                  0           0
-Early releases of the stream copy             7           7
-Stream registers that kept a value (of 23)    0           0
-============================================= =========== ===========
+=========================================================== ======
+Order                                                       Orders
+=========================================================== ======
+Power-up from an unknown state, both held to 5 T_s + 3 T_c       1
+Both together, stream release swept from 2 T_s by 0.5 ns       138
+Both together, stream released at 2 T_s                         24
+Both together, synchronized stream reset released at the        24
+last stream edge before the quiet flag
+Stream reset first by up to 2 T_s - 2 ns, released at 2 T_s     32
+Core reset first, stream reset asserted inside it               40
+Stream reset first by up to 2 T_s - 0.2 ns, released just       96
+before a stream edge
+=========================================================== ======
 
-Because no register keeps a value, the release 1.2 layout is not changed for
-the early release. It is recorded for the next base-layer revision, in which
-a one-flop hold of the internal core reset is the intended fix. A
-``core_clk`` flop, set while the internal core reset is asserted and cleared
-while ``core_rst_n`` is high, keeps the request low until ``core_rst_n``
-rises, so the stream reset can no longer remove it.
+In the core-first order ``core_rst_n`` is held for 5 T_s + 4 T_c. The stream
+reset is asserted at 32 points spread over the core reset, and in 8 orders
+within the last nanosecond before ``core_rst_n`` rises, where the failing case
+of section 10.5 lies. In the last order the stream reset is released 0.1 ns
+before a stream edge, so that its synchronizer releases one stream period
+later, the earliest it can. Its lead is swept in 32 orders up to the last
+core period before the release. Within that period 64 orders step the core
+reset through the phases of ``core_clk``, each ending 0.2 ns before the
+stream release. For these the stream clock is phased by lengthening one low
+phase between orders, while both domains are idle.
+
+The test fails on any early release, in which a listed reset pin or the
+stream copy of the core reset rises before ``core_rst_n``. It also fails if
+the hold is not set when ``core_rst_n`` is released or not clear four edges
+later, if the synchronized stream reset rises before the hold is set, if the
+last order's stream synchronizer does not release at the first stream edge,
+if an SRAM is written during the reset, or if a register that has left reset,
+or a stream register cleared by the stream copy, holds a value other than its
+reset value when ``core_rst_n`` is released.
+
+The results are listed below. Release 1.1 was run on its routed netlist with
+an earlier version of the test, which held the core reset for 5 T_s + 4 T_c
+(238 orders) and did not fail on an early release alone. Release 1.2 was run
+with the present test on the synthesized netlist of its patched RTL and on
+rev A's routed netlist after the ECO stage (run record 24). The four
+registers with a reset that release 1.2 adds for ``FULL_RANGE``, the
+decoder's two and the luma stage's two, are on the internal core reset and
+are among those observed; the lane tags that carry the setting have no
+reset. The two netlists gave the same figures.
+
+================================================ =========== ============ ============
+Result                                           Release 1.1 Release 1.2  Release 1.2
+                                                 routed      synthesized  routed
+================================================ =========== ============ ============
+Orders                                           238         355          355
+``core_clk`` registers observed                  848         852          852
+Orders with an early release                     77          0            0
+Longest early release, in unit delays            29.3 ns     none         none
+Most ``core_clk`` edges in one release           3           0            0
+Registers clocked out of reset                   509         0            0
+Registers that kept a value                      0           0            0
+SRAM writes during the reset                     0           0            0
+Early releases of the stream copy                7           0            0
+Stream registers that kept a value (of 23)       0           0            0
+Latest setting of the hold, in unit delays       no hold     12.2 ns      12.2 ns
+Least margin of the hold, in unit delays         no hold     3.4 ns       3.4 ns
+================================================ =========== ============ ============
+
+The least margin comes from the last order. In unit delays d is 2 ns, so
+T_s - T_c - d gives 2.0 ns. The measured 3.4 ns also holds the 1 ns output
+delay of the stream synchronizer and the 0.3 ns by which the core reset leads
+the stream edge that releases it. The latest setting of the hold comes from
+both resets asserted together, where the request waits one unit delay for the
+stream synchronizer.
+
+A copy of the release 1.2 netlist with the data input of the hold tied low
+behaves as release 1.1. On both netlists it fails the test with 173 of 355
+orders released early, although no register keeps a value.
 
 10.5 Minimum reset lengths
 --------------------------
@@ -810,20 +911,52 @@ Quiet flag crossing and synchronizer                     core_clk            3
 Internal core reset held, to avoid a runt pulse          core_clk            1
 ======================================================== ============= =======
 
-The minimum lengths that follow are listed below. The flush handshake is not
-counted, because it completes after the stream reset is released.
+The minimum lengths of release 1.2 that follow are listed below. The flush
+handshake is not counted, because it completes after the stream reset is
+released.
 
-================================ ================ =====================
-Reset                            Minimum          At the nominal clocks
-================================ ================ =====================
-``s_axis_aresetn`` alone         2 T_s            26.9 ns
-``core_rst_n`` alone             5 T_s + 4 T_c    105.1 ns
-Both together                    5 T_s + 4 T_c    105.1 ns
-================================ ================ =====================
+============================================ ================ =====================
+Reset                                        Minimum          At the nominal clocks
+============================================ ================ =====================
+``s_axis_aresetn`` alone                     2 T_s            26.9 ns
+``core_rst_n`` alone                         5 T_s + 4 T_c    105.1 ns
+Both, ``s_axis_aresetn`` first or together   5 T_s + 3 T_c    95.6 ns
+Both, ``core_rst_n`` first                   5 T_s + 4 T_c    105.1 ns
+============================================ ================ =====================
 
-A core reset shorter than its minimum may not reach the core at all, and
-then only lowers ``s_axis_tready`` for a few stream cycles. Any shorter pulse
-is outside this specification.
+Where both resets are asserted, ``s_axis_aresetn`` keeps its own minimum and
+the last two rows give that of ``core_rst_n``. The shorter one applies only
+if ``s_axis_aresetn`` falls no later than ``core_rst_n``. The internal core
+reset then asserts at once, and the hold of section 10.4 keeps it asserted
+until ``core_rst_n`` rises. The last core reset step, which keeps a reset that
+the quiet flag asserts from being a runt pulse, therefore does not apply, and
+``core_rst_n`` needs to cover only the quiet handshake that it starts, so that
+the stream side is left as after a core reset alone.
+
+If ``s_axis_aresetn`` falls after ``core_rst_n``, it can assert the internal
+core reset too late for the hold. For example, with ``core_rst_n`` low from 0
+to 95.6 ns and ``s_axis_aresetn`` falling at 95.3 ns, the quiet flag reaches
+its synchronizer as late as 95.6 ns. The hold cannot be set before
+``core_rst_n`` rises, and the request is a runt pulse of about 0.3 ns. The
+last step therefore applies, as for a core reset alone. The reset release
+test cannot show this pulse, because its synchronizers take every input at
+the first edge after it, so the quiet flag arrives well before the bound.
+
+Release 1.1 has no hold. There the quiet flag can assert the internal core
+reset again after a removal, so the step counts and both together need
+5 T_s + 4 T_c (105.1 ns), as a core reset alone does.
+
+The hold moves no other minimum. A core reset alone asserts the internal core
+reset only with the quiet flag, and the hold adds no step to that. The hold
+needs the synchronized stream reset low for T_c + d after the request falls.
+A stream reset of 2 T_s keeps it low for at least 3 T_s when both are
+asserted together or the core reset leads, and for at least T_s when the
+stream reset leads by up to 2 T_s (section 10.4), so the stream minimum stays
+at 2 T_s.
+
+A core reset alone that is shorter than its minimum may not reach the core at
+all, and then only lowers ``s_axis_tready`` for a few stream cycles. Any
+shorter pulse is outside this specification.
 
 10.6 Scan mode
 --------------
@@ -968,6 +1101,29 @@ the path from ``dout0`` to its register has half a period, 4.72 ns less 0.3
 ns of uncertainty. The macro's typical view gives the read delay, and its
 figures at the slow corner are estimates (section 15).
 
+The output stage lies in the channel between ``u_lb2`` and ``u_lb3``, 683.1
+um long and 129.8 um tall in both revisions. The wire of that channel, set against
+the tracks of each layer across it, is listed below for release 1.1 and for
+release 1.2 after its ECO (``make channel-use``, run record 24).
+
+=========== ============ ============ ============ ============
+Layer       1.1 rev A    1.2 rev A    1.1 rev B    1.2 rev B
+=========== ============ ============ ============ ============
+met1        32.0%        32.8%        31.1%        31.9%
+met2        33.6%        34.6%        33.4%        34.6%
+met3        61.7%        63.3%        58.0%        59.5%
+met4        19.1%        19.6%        17.4%        17.8%
+=========== ============ ============ ============ ============
+
+The channel as a whole has room, but the lanes' output bus crosses it on
+met3 beside the output stage, and there a late change found no track: with
+every other net held, 82 nets had to cross one edge of rev B's channel where
+55 tracks were free (run record 23). A later floorplan of this block should
+keep about 30 met3 tracks, some 20 um of the channel's height, free of the
+lanes' bus beside the output stage for late changes, by a taller channel or
+by moving that bus to met4, which the channel uses least. No macro moves in
+release 1.2.
+
 12.3 Region budget
 ------------------
 
@@ -1046,15 +1202,56 @@ figures of the built trees are in the run records.
 14 Spare cells
 ==============
 
-14.1 Purpose and mix
---------------------
+14.1 Plan
+---------
 
 Both revisions carry groups of spare cells, so that a late functional fix
-can be made in the metal and via layers alone, with the base layers as they
-were released. The mix of a group serves the usual kinds of late fix: a
-missing or inverted term of a condition, an extra select, a compare or
-parity bit, a buffer for a new long net, and a register stage. It is chosen
-before any change is known and is the same in every group.
+finds free cells beside the logic that it changes. Release 1.1 placed its
+groups by the amount of logic in each tile of the floorplan (section 14.2).
+The first late change, the output range limit of release 1.2 (section 8.3),
+landed in the output stage, which holds only 290 cells, and the tiles had
+left it too few and too weak spares for that change (section 14.3). The
+plan therefore weighs the units at which a late change is most likely, and
+not their logic alone. The tile groups cover every unit, and each unit
+listed below is given the groups that a fix of the size seen or expected
+there needs, in a mix drawn from that fix.
+
+The table gives each unit's groups in rev A and rev B. A group is counted
+for a unit when its centre, the mean of its cells' centres, lies within
+250 um of the centre of one of the registers named, in a straight line. For
+the output stage the count is release 1.1's groups and the groups of section
+14.3, as the ECO placed them (run record 24).
+
+================= ============================= ============================== ======= =======
+Unit              Late change expected          Registers measured             Rev A   Rev B
+================= ============================= ============================== ======= =======
+Output stage      range, format or rounding of  the 60 ``out_pixel``           12 + 6  12 + 6
+                  the output channels           registers of ``u_lane0`` and
+                                                ``u_lane1``
+Packet decoder    a new configuration field     the 156 shadow and active          13      13
+                                                field registers
+Input FIFO        the stream's flags            the FIFO's 1,401 registers         13      11
+================= ============================= ============================== ======= =======
+
+The output stage takes six groups of its own, which make up the shortfall
+that the range limit met there (section 14.3). A configuration field takes a
+shadow and an active register and a hold mux for each of its bits
+(``FULL_RANGE`` took two flops and two muxes), and the 13 groups near the
+field registers hold 26 flops and 13 muxes, which is enough for a field of
+six bits. The input FIFO keeps the tile groups, since no fix there has been
+sized. The lanes' valid registers are not counted with the output stage,
+because the last of them lies 330 to 370 um from the pixel registers, and
+the range limit's gates work on the pixel bits.
+
+14.2 Groups of release 1.1
+--------------------------
+
+Release 1.1 carries spare groups so that a late fix can be made in the
+metal and via layers alone, with the base layers as they were. The
+mix of its groups serves the usual kinds of late fix: a missing or inverted
+term of a condition, an extra select, a compare or parity bit, a buffer for
+a new long net, and a register stage. It was chosen before any change was
+known and is the same in every group of release 1.1.
 
 Each group holds the cells listed below.
 
@@ -1090,10 +1287,7 @@ that the mix lacks, such as an AND, takes two cells. The fifth nearest group
 of a logic cell lies 137 to 198 um from it on average, by region (rev A, run
 16 of the run records), so such a fix stays within about 200 um of its unit.
 
-14.2 Placement
---------------
-
-The spares are added by a stage of their own between global placement and
+The groups are added by a stage of their own between global placement and
 repair (``flow/spare_cells.tcl``). Each region of section 12.3 is cut into
 tiles of at most 170 x 170 um. A tile that holds 40 logic cells or more gets
 one group, at the logic cell nearest the centroid of the tile's logic, so no
@@ -1109,24 +1303,15 @@ there. A region of rev B whose budget leaves no room holds fewer groups, and
 the surplus groups double up in the regions with the most logic.
 
 The spare area counts in the region budgets of section 12.3 and in the
-starting utilization of section 12.1. The project's spare coverage check
-reads each revision's final layout. It fails if a listed spare is missing,
-if a free spare's input is not driven by a tie cell, if a used spare (one
-whose output drives a load) has an input without a driver or a flop with its
-clock or reset still tied, and if a logic cell lies more than 150 um from
-the nearest group, in a straight line between centres, unless its region's
-budget has no room for one more group. Once spares are used, it also reports,
-without failing, the coverage that the groups with a free spare of every kind
-still give.
-
-Both revisions hold 83 groups, 1,411 cells and 11,213 um2, which is 1.65% of
-rev A's 679,941 um2 of standard cells. Rev B's centre upper region stood at
-62.46% before the spares and had room for 7 of the 18 groups that its tiles
-ask for, so its logic lies up to 268 um from the nearest group. The other
-groups moved to the centre lower region. The stage fills a region only up
-to 0.25 points below its budget, because legalization then moves cells
-across the region's edges. The groups and their coverage on the final
-layouts of run 16 are listed below, as the coverage check counts them.
+starting utilization of section 12.1. Both revisions hold 83 groups, 1,411
+cells and 11,213 um2, which is 1.65% of rev A's 679,941 um2 of standard
+cells. Rev B's centre upper region stood at 62.46% before the spares and had
+room for 7 of the 18 groups that its tiles ask for, so its logic lies up to
+268 um from the nearest group. The other groups moved to the centre lower
+region. The stage fills a region only up to 0.25 points below its budget,
+because legalization then moves cells across the region's edges. The groups
+and their coverage on the final layouts of run 16 are listed below, as the
+coverage check counts them.
 
 ============ ======== ========== ========= ======== ========== =========
 Region       Groups A Worst A um Mean A um Groups B Worst B um Mean B um
@@ -1142,41 +1327,273 @@ east lower         10       85.8      38.9       11       91.4      35.8
 A fix in rev B's centre upper region reaches its five nearest groups within
 about 300 um, against about 200 um elsewhere.
 
-14.3 Use in release 1.2
+The project's spare coverage check reads each revision's final layout and
+the list of its spare cells, and it counts every listed group, those of
+section 14.3 included. It fails if a listed spare is missing, if a free
+spare's input is not driven by a tie cell, if a used spare (one whose output
+drives a load) has an input without a driver or a flop with its clock or
+reset still tied, and if a logic cell lies more than 150 um from the nearest
+group, in a straight line between centres, unless its region's budget has
+no room for one more group. Once spares are used, it also reports, without
+failing, the coverage that the complete groups still give, a complete group
+being one with a free spare of every kind that it holds. It reports, again
+without failing, whether the cells of the range limit, by the classes of
+section 14.3, would fit in the free spares of the groups within 250 um of
+the lanes' output registers.
+
+14.3 Output stage groups
+------------------------
+
+Release 1.2's range limit (section 8.3) was first made on release 1.1's
+spares as a metal-only change (run records 21 and 22). Its logic took 3
+flops and 166 gates in each revision: 84 two-input gates and 6
+AND-OR-inverts that compare bits 9 to 2 of the six output channels, 18 muxes
+and XORs that form the limited bits, 10 cells that carry the setting from
+the decoder (four muxes, a NOR, an inverter and four buffers), and 48
+inverters and buffers that drive the nets between the spares and the lanes.
+Spare buffers and pairs of spare inverters repeated the longest nets (14
+cells in rev A, 10 in rev B). Each channel's gates lay in a window of three
+neighbouring groups, so that the weak spare outputs drove short nets.
+
+The output stage held too few groups for this. The twelve groups within
+200 um of the lanes' output registers hold 132 gates in the mix of section
+14.2, and only 72 of them are NAND, NOR or three-input gates, against 91
+needed. Four windows fit there. The other two, and a lane 1 channel that
+took its window among lane 0's groups, lay 340 to 447 um from their lane in
+rev A (370 to 559 um in rev B), and their 30 input bits crossed on spare
+inverters. The near groups were then used up, so 14 of those bits in rev A
+started on a NAND standing in for an inverter or on an inverter more than
+160 um from the lane register. At ss_100C_1v60 those paths missed setup,
+and x1 outputs drove nets of 100 to 180 fF, some of them over the slew and
+capacitance limits (run record 22).
+
+The channel between ``u_lb2`` and ``u_lb3`` that holds the output stage had
+no free tracks for such a fix either. Routed with every net of release 1.1
+held in place, the patch's nets detoured around them and rev A missed setup
+at ss by 7.86 ns, and rev B's could not be routed (run record 23). The
+metal-only route therefore let the router move neighbouring nets by a
+track.
+
+Release 1.2 is therefore made as an ECO in all layers (section 14.4). Its
+new cells carry the range limit, and it adds six spare groups beside the
+lanes' output registers, so that a later fix of the same size finds its
+cells there. The six groups are sized by the range limit's cells on rev A,
+which are compared by class in the table below with the free spares within
+250 um of the lanes' output registers. The NAND, NOR and three-input class
+holds the compare's 84 two-input gates and 6 AND-OR-inverts and the
+setting's NOR. The inverters and buffers are the 48 between spares and
+lanes, the setting's inverter and four buffers, and the 14 repeaters.
+
+=============================== =========== ========== ========== ==========
+Class                           Range limit 12 groups  6 groups   18 groups
+                                            of 14.2    of 14.3
+=============================== =========== ========== ========== ==========
+NAND, NOR and three-input gates          91         72         48        120
+Inverters and buffers                    67         36         36         72
+Muxes and XORs                           22         24         12         36
+Flops                                     3         24          6         30
+=============================== =========== ========== ========== ==========
+
+Release 1.1's groups fall 19 short of NAND, NOR and three-input gates and 31
+short of inverters and buffers. A group of the output stage holds 16 gates
+in the proportions of the range limit's 180 gates (8, 6 and 2 of the three
+gate classes), and one flop, since the groups nearby already hold 24. Six
+such groups make up the larger shortfall, six inverters and buffers at a
+time, and take the output stage from 12 to 18 groups within 250 um, one and
+a half times release 1.1's. Half of the inverters and buffers are x4 and one
+NAND is x2, for the nets of 100 to 180 fF that x1 outputs drove in the range
+limit. At ss_100C_1v60 the x4 inverter and buffer may drive 361 and 353 fF
+and the x2 NAND 184 fF, against 93 fF for the x1 NAND and 45 to 48 fF for
+the AND-OR-inverts.
+
+Each output stage group holds the cells listed below.
+
+================================= ====== ========= ==========================================
+Cell                              Count  Area um2  Serves
+================================= ====== ========= ==========================================
+``sky130_fd_sc_hd__nand2_1``          1      3.75  any logic function, with the inverters
+``sky130_fd_sc_hd__nand2_2``          1      6.26  a compare output on a longer net
+``sky130_fd_sc_hd__nor2_1``           2      7.51  any logic function, with the inverters
+``sky130_fd_sc_hd__nand3_1``          1      5.00  a three-bit term of a compare, or a NAND
+                                                   with one input tied high
+``sky130_fd_sc_hd__nor3_1``           1      5.00  a three-bit term, or a NOR with one input
+                                                   tied low
+``sky130_fd_sc_hd__a21oi_1``          1      5.00  the end of a compare, an AND-OR term
+``sky130_fd_sc_hd__o21ai_1``          1      5.00  an OR-AND qualifier on a condition
+``sky130_fd_sc_hd__inv_2``            2      7.51  an inverted term or enable
+``sky130_fd_sc_hd__inv_4``            2     12.51  a lane bit sent to a farther window
+``sky130_fd_sc_hd__buf_2``            1      5.00  a buffer on a new or longer net
+``sky130_fd_sc_hd__buf_4``            1      7.51  a select or setting net with many loads
+``sky130_fd_sc_hd__mux2_1``           1     11.26  an extra select or a held value
+``sky130_fd_sc_hd__xor2_1``           1      8.76  a compare, parity or polarity bit
+``sky130_fd_sc_hd__sdfrtp_1``         1     31.28  a register stage with reset
+``sky130_fd_sc_hd__conb_1``           5     18.77  ties, at most eight inputs each
+================================= ====== ========= ==========================================
+
+A group holds 16 gates and a flop in 140.1 um2, with its 36 inputs on five
+ties. Ties, dont_touch, the flops and the names are as in section 14.2. The
+groups continue the numbering after 083, from ``g084`` to ``g089``, and are
+the same cells with the same names in both revisions, because rev B's
+netlist must equal rev A's apart from sizing and buffering. The six groups
+add 132 cells and 840.8 um2, 0.12% of rev A's standard cells.
+
+The ECO adds the groups after its own new cells are placed and legalized,
+with the fill removed. The groups go to lane 0 and lane 1 in turn, starting
+with lane 0. Each group takes the point of a 10 um grid nearest to its
+lane's output registers that meets four conditions:
+
+- it lies within 250 um of those registers,
+- it lies at least 50 um from the centre of every other group,
+- the 50 um square around it lies in one region and has twice the group's
+  area free, with one free site on each side of each tie, and
+- its region's budget of section 12.3, less 0.25 points, still holds the
+  group, with the synthesized netlist, the spares and the ECO's new cells
+  counted.
+
+Where no point keeps the spacing of 50 um, the spacing drops in steps of
+10 um to none. A group that still finds no point takes the point with room
+nearest to either lane, first within 250 um and then beyond, where it is
+counted as outside 250 um. The cells start in rows of 20 um around the point
+and are legalized with every other cell locked, and with one free site on
+each side of each tie, which the poly rule npc.2 needs. The ECO stops if
+any other cell has moved.
+
+The groups of the ECO's run on both revisions (run record 24) are listed
+below. The distance is that of the group's centre from the nearest lane
+output register, and the spread the largest distance of one of its cells
+from that centre.
+
+====== ===== ============ ========== ============ ==========
+Group  Lane  A distance   A spread   B distance   B spread
+             um           um         um           um
+====== ===== ============ ========== ============ ==========
+g084   0              5.1       27.6         29.6       16.7
+g085   1             11.8       23.9         27.2       14.4
+g086   0             39.6       11.7         31.3      104.8
+g087   1             12.4       16.4         33.5       11.4
+g088   0             51.8       51.4         29.4       27.2
+g089   1             75.4       45.6         46.0       17.3
+====== ===== ============ ========== ============ ==========
+
+All six groups lie in the east upper region in both revisions. In rev B
+legalization moved some cells of ``g086`` up to 123 um, because the output
+stage is crowded there, so that group is spread along the channel. The
+run's other figures are listed below. The densities count the ECO's new
+logic cells with the synthesized netlist and the spares.
+
+=============================================== ================ ================
+Figure                                          Rev A            Rev B
+=============================================== ================ ================
+Groups within 200 um, release 1.1 and 1.2       12, 18           11, 17
+Groups within 250 um, release 1.1 and 1.2       12, 18           12, 18
+East upper region density, without and with     55.91%, 56.79%   56.08%, 56.95%
+the new groups
+Region budget                                   60%              63%
+Largest move of a new spare cell                80.6 um          122.7 um
+Other cells moved                               0                0
+Range limit's cells within 250 um               fit              fit
+Spare coverage check                            pass             pass
+=============================================== ================ ================
+
+The other regions keep their density. Rev B's centre upper region stands at
+63.51% with the ECO's logic, over its budget since release 1.1 (section
+14.2), and takes no group. The spare coverage check reads 89 groups and
+1,543 spare cells in each revision.
+
+14.4 ECO of release 1.2
 -----------------------
 
-Release 1.2's range limit (section 8.3) is the first fix made on the
-spares. Its logic takes 3 flops and 166 gates in each revision: 84
-two-input gates and 6 AND-OR-inverts that compare bits 9 to 2 of the six
-output channels, 18 muxes and XORs that form the limited bits, 10 cells that
-carry the setting from the decoder (four muxes, a NOR, an inverter and four
-buffers), and 48 inverters and buffers that drive the nets between the
-spares and the lanes. Spare buffers and pairs of spare inverters repeat the
-longest nets (14 cells in rev A, 10 in rev B). Each channel's gates lie in a
-window of three neighbouring groups, so that the weak spare outputs drive
-short nets.
+Release 1.2 is made as an ECO of release 1.1 in all layers, one stage for
+each revision, so every mask changes against release 1.1. The stage starts
+from release 1.1's final database, whose SHA-256 sum must equal the one in
+release 1.1's hand-off manifest, and the stage stops otherwise. A clean
+checkout rebuilds that database byte for byte, as the rebuilds of runs 20,
+22 and 32 showed. Every release 1.1 cell keeps its place, and its master
+unless the repair of step 8 resizes it, which is counted with its path. The pins, the outline, the SRAMs and the power grid on met4 and
+met5 stay as released. Fill is the only release 1.1 cell that may leave, and
+only where a new cell needs its sites. The stage runs in the order below.
 
-The output stage holds too few groups for this. The twelve groups within
-200 um of the lanes' output registers hold 132 gates in the fixed mix of
-section 14.1, and only 72 of them are NAND, NOR or three-input gates,
-against 91 needed. Four windows fit there. The other two, and a lane 1
-channel that takes its window among lane 0's groups, lie 340 to 447 um from
-their lane in rev A (370 to 559 um in rev B), and their 30 input bits cross
-on spare inverters. The near groups are then used up, so 14 of those bits
-in rev A start on a NAND standing in for an inverter or on an inverter more
-than 160 um from the lane register. At ss_100C_1v60 those paths miss setup,
-and some of their nets break the slew and capacitance limits (run record
-22). A fix of this size at
-the output stage needs about 18 groups within 250 um of the lanes, one
-and a half times what the tiles of section 14.2 gave there; the plan counts
-logic per tile and does not weigh the units at which a late change is most
-likely.
+1. The registers of the synthesized release 1.2 netlist that release 1.1's
+   layout lacks are the registers that the stage builds, under the same
+   names. These are the shadow and active ``FULL_RANGE`` registers of the
+   decoder, the 23 registers that carry the setting beside the start of
+   frame beat (two in the luma stage and 21 tag stages of lane 0, section
+   8.3) and the core reset hold of section 10.4. The stage stops when its
+   registers and the netlist's differ, or when one of them is clocked in
+   that netlist by anything but ``core_clk`` itself or, for a carrying
+   register, by its neighbour's clock. Release 1.1 registers that release
+   1.2 would drop are found by the equivalence check of the final netlist
+   against the synthesized release 1.2 netlist.
 
-The channel between ``u_lb2`` and ``u_lb3`` that holds the output stage has
-no free tracks for such a fix either. Routed with every net of release 1.1
-held in place, the patch's nets detoured around them and rev A missed
-setup at ss by 7.86 ns, and rev B's could not be routed (run record 23). The
-ECO route therefore lets the router move neighbouring nets by a track.
+2. The logic around those registers is built from the library's ordinary
+   cells, as listed in the next table, in both revisions with the same
+   instance and net names. Each carrying register is a twin of the start of
+   frame register beside it: the same cell on the same clock, reset and
+   scan enable, with a copy of the hold gate in front where the original
+   has one, whose inputs from the original's output and source are taken
+   by the twin's. The limited bits take over the loads that the
+   lane registers' bits 2 to 0 had in the output stage, and the hold joins
+   the core reset request gate through an OR gate on its term that is high
+   while the stream reset is asserted.
+3. Each new cell is placed at the mean of the pins that it connects to in
+   its own unit, which is the output stage, the decoder or the core reset
+   synchronizer, with the other new cells of that unit found by repeated
+   averaging. Clock, reset, scan and nets of more than 16 pins do not pull.
+   A twin and its hold gate are placed at their originals.
+   The new cells alone are legalized, with every release 1.1 cell locked,
+   and the stage stops if any of those has moved.
+4. A new flop takes its reset and scan enable from a register of its unit,
+   and its clock from the leaf of the ungated core clock tree with the
+   nearest sink pin. A twin takes its original's clock net. Leaves behind a clock gate are never taken, because
+   the gates are closed while the core is in reset and the hold must see
+   those edges. Where the nearest pin is more than 40 um away, a new leaf
+   buffer of the leaf driver's kind, on the driver's input net, clocks the
+   flop alone and is legalized like the new cells. The flop is stitched
+   into the chain in front of the nearest register on its leaf, or the
+   nearest register at all when it has a leaf of its own, never behind the
+   first stage of a synchronizer. Rev B takes the chain places that rev A's
+   stage chose, so both netlists have the same chains. Shift timing across
+   leaves is held by the sign-off timing of the shift mode, and the clock
+   pin slew of every flop by sign-off's clock check at each corner.
+5. The spare groups of section 14.3 are added.
+6. The new nets and the nets that the new cells load are repaired for slew
+   and capacitance on the placement's estimate, with every release 1.1 cell
+   held, so repair may only buffer them and size the new cells. Its buffers
+   are legalized like the new cells.
+7. The changed nets lose their wires and are routed again by incremental
+   global and detailed routing on met1 to met4. The router may move
+   neighbouring nets, and every net that it changes is counted
+   (``nets_rerouted`` of the frozen check, bounded by a goal). Antenna
+   violations are repaired, and fill goes back wherever its sites are free,
+   under its release 1.1 name, with new fill in the gaps beside new cells.
+8. The layout is extracted as sign-off extracts it, and the repair stage of
+   release 1.1 (``flow/eco.tcl``) runs on it as on a final layout. It
+   repairs whatever slew, capacitance, fanout, setup or hold target the
+   extraction shows, and passes the layout on unchanged when there is none.
+   Release 1.1 cells that it does not resize are locked, and the frozen
+   check of sign-off fails if any release 1.1 cell has moved.
+
+The final netlist is proved equal to the synthesized release 1.2 netlist by
+sign-off's equivalence check, and its registers against the release 1.2
+RTL.
+
+The new cells are listed below.
+
+==================================== ==================================== =====
+Function                             Cells                                Count
+==================================== ==================================== =====
+Compare of bits 9 to 2, each channel 2 ``nor4_1``, 2 ``and4_1``,          6 x 6
+                                     ``a22o_1``, ``and2b_1``
+Limited bits 2 to 0, each channel    ``xor2_1``, 2 ``mux2_1``             6 x 3
+Decoder field                        2 ``mux2_1``, 2 ``sdfrtp_1``         4
+Setting carried with each beat       2 ``sdfrtp_1`` and 2 ``a22o_1`` in   25
+                                     the luma stage, 21 tag registers
+                                     of lane 0 (their originals' cells)
+Core reset hold                      ``inv_1``, ``or2_1``, ``sdfxtp_1``   3
+==================================== ==================================== =====
+
+All new cells lie beside the units that they serve, and no new net crosses
+the die.
 
 ===============
 15 Verification
@@ -1246,13 +1663,15 @@ every synchronizer of section 9.4, and, on the layout, the floorplan, region
 density and pin checks, the cut analysis, the slew at every SRAM input, the
 spare coverage check of section 14, the reset release test of section 10.4
 on the routed netlist (``make reset-release``, and ``make reset-release-bad``
-as its failing case) and the pin comparison between the revisions. A mutant
-script for the output range logic (``tests/full_range_mutants.sh``) applies
-each of its ten mutants to a copy of the RTL and runs the ``full_range`` run
-on it. It fails when a mutant survives or does not apply. The setting
-checker of section 8.3 runs with every bench run on the patched RTL (``make
-eco-setting-check``), and a run that flips the setting at the edge before
-one first beat must fail it (``make eco-setting-check-bad``).
+as its failing case), the clock pin slew of the ECO's new flops against
+release 1.1's worst at every corner (``make clock-pin-slew``, and ``make
+clock-pin-slew-bad``) and the pin comparison between the revisions. A
+mutant script for the output range logic (``tests/full_range_mutants.sh``)
+applies each of its ten mutants to a copy of the RTL and runs the
+``full_range`` run on it. It fails when a mutant survives or does not
+apply. The latency, four-state and synchronizer depth tests run on the
+release 1.2 RTL (``make eco-latency``, ``eco-xcheck`` and
+``eco-sync-depth``).
 
 The SRAM views are typical only and characterized at input slews up to 0.04
 ns. Every SRAM input is designed to a slew of 0.5 ns at ss, which the SRAM
@@ -1281,7 +1700,8 @@ tests, so both revisions carry the frozen RTL.
 
 Release 1.2's change is the patch ``eco/full_range.patch`` to the RTL, the
 model and the testbench, which ``make eco-src`` applies to a copy; the
-frozen RTL in ``rtl/`` stays release 1.1's and rebuilds its databases. RTL
-freeze of release 1.2 is declared at commit 636eb6a, which holds the patch.
-Release 1.2 is not signed off: its patch misses setup and the slew and
-capacitance limits at ss_100C_1v60 (section 14.3).
+frozen RTL in ``rtl/`` stays release 1.1's and rebuilds its databases. The
+first RTL freeze of release 1.2, at commit 636eb6a, held the range field
+for the metal-only attempt. It is declared again at commit d272559, which
+adds the core reset hold and the setting carried with each beat, the RTL
+that the ECO of section 14.4 builds.
