@@ -65,9 +65,9 @@ clock-pin-slew: $(FLOW_WORK)/patch.done
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# The broken copy of the slow SPEF has every capacitance of the lanes'
-# setting flop's clock net multiplied by 1000, so that flop must fail.
-CLOCK_SLEW_BAD_FLOP = u_output.lane_full_range_q$$_DFFE_PN0P_
+# The broken copy of the slow SPEF has every capacitance of the core reset
+# hold's clock leaf multiplied by 1000, so that flop must fail.
+CLOCK_SLEW_BAD_FLOP = u_reset_ctrl.core_reset_hold_q$$_DFF_P_
 
 clock-pin-slew-bad: $(FLOW_WORK)/patch.done
 	test -s $(CLOCK_SLEW_DIR)/after/ss_100C_1v60.spef
