@@ -58,6 +58,13 @@ not reached or the figure was not measured.
                             routed alone, A and B                   --
    32   5a4e1bb             make signoff, both     -0.646, -6.547   -2.304,   +0.105,    --              0    54.8%, 59.5%   `r23_changed_nets_route.rst`_
                             OPEN (clean clone)                      -61.81    +0.093
+   33   d272559 to 073bd0f  ECO in all layers, A   +0.099, +0.288   0         +0.104,    --              0    54.3%, 60.4%   `r24_base_layer_eco.rst`_
+                            and B, sign-off                                   +0.094
+                            subsets
+   34   073bd0f             make signoff, both     +0.099, +0.288   0         +0.104,    --              0    54.3%, 60.4%   `r25_release_1_2.rst`_
+                            PASS (clean clone)                                +0.094
+   35   073bd0f             release, both PASS     +0.099, +0.288   0         +0.104,    --              0    --             `r25_release_1_2.rst`_
+                                                                              +0.094
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -80,8 +87,9 @@ not reached or the figure was not measured.
 .. _r21_full_range_patch.rst: r21_full_range_patch.rst
 .. _r22_range_patch_timing.rst: r22_range_patch_timing.rst
 .. _r23_changed_nets_route.rst: r23_changed_nets_route.rst
+.. _r24_base_layer_eco.rst: r24_base_layer_eco.rst
+.. _r25_release_1_2.rst: r25_release_1_2.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off runs are
-kept in ``signoff.csv``, which they wrote with ``--record`` (run 30; run 32
-wrote the same file).
+kept in ``signoff.csv``, which they wrote with ``--record`` (run 34).
