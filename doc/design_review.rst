@@ -566,7 +566,8 @@ the findings R6-1 to R6-11. Both sets are listed below.
    * - R4-3
      - See section 6.
      - medium
-     - Still open, with its figures after the ECO in run record 24.
+     - Still open: rev B 3.949 ns against rev A 3.533 ns at ss after the
+       ECO (3.945 and 3.531 ns before it), in run record 25.
      - ``clock_arrival_core_clk`` figures of the sign-off reports, run 34.
    * - R6-1
      - A stream reset cuts frame F1 just after its start of frame beat is
