@@ -23,12 +23,14 @@ ECO_RTL     = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" 
 # ---------------------------------------------------------------------------
 # The copy holds the RTL, model, testbench and tests with the patch
 # applied, and the scripts that its own test runs call. Sign-off reads its
-# design description, whose paths lead into the copy.
+# design description, whose paths lead into the copy. Only the scripts'
+# sources count, because an import writes scripts/__pycache__, which would
+# make the copy again while other lanes of the landing test read it.
 eco-src: $(ECO_DESIGN)
 
 ECO_SRC_TOOLS = tools/sim.mk tools/xcheck.mk tools/eco_sim.mk
 
-$(ECO_DESIGN): $(ECO_PATCH) eco/design_paths.py design.json $(ECO_SRC_TOOLS) $(wildcard scripts/*) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv tests/*.sv)
+$(ECO_DESIGN): $(ECO_PATCH) eco/design_paths.py design.json $(ECO_SRC_TOOLS) $(wildcard scripts/*.py scripts/*.sh) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv tests/*.sv)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -rp rtl model tb tests design.json scripts $(ECO_SRC)/
