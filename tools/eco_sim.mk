@@ -23,6 +23,6 @@ eco-sim:
 	  (grep -m 3 "BENCH FAIL" $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log; false)
 	! grep -q "BENCH FAIL" $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log
 	grep -q "^BENCH PASS" $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log
-	grep "^range ends\|^BENCH PASS" $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log
+	grep "^range ends\|^range flag\|^BENCH PASS" $(ECO_SIM_OUT)/$(ECO_SIM_LOG).log
 
 .PHONY: eco-sim

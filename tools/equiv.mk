@@ -87,7 +87,7 @@ equiv-flow-synth: $(EQUIV_DIR)/ref/seabreeze_tmo.v $(EQUIV_SYNTH)/seabreeze_tmo.
 # make equiv-layout EQUIV_LAYOUT_DB=build/flow/seabreeze_tmo/results/3_place.odb
 EQUIV_LAYOUT_DB ?= $(FLOW_RESULTS)/$(FINAL_STAGE).odb
 
-$(FLOW_RESULTS)/$(FINAL_STAGE).odb: $(FLOW_WORK)/patch.done
+$(FLOW_RESULTS)/$(FINAL_STAGE).odb: $(FLOW_WORK)/flag.done
 
 equiv-layout: $(EQUIV_LAYOUT_DB) $(EQUIV_DIR)/ref/seabreeze_tmo_noscan.v $(EQUIV_SYNTH)/seabreeze_tmo.v
 	mkdir -p $(EQUIV_DIR)/layout

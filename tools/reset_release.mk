@@ -5,7 +5,7 @@
 BUILD                 ?= build
 SIM                   ?= poppy
 FLOW_WORK             ?= $(BUILD)/flow/seabreeze_tmo
-FINAL_STAGE           ?= 8_patch
+FINAL_STAGE           ?= 9_flag
 RESET_RELEASE_NETLIST ?= $(FLOW_WORK)/results/$(FINAL_STAGE).v
 RESET_RELEASE_DIR     := $(BUILD)/reset_release
 RESET_RELEASE_SEED    ?= 1
