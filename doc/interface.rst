@@ -221,7 +221,8 @@ Bits     Field
 39:30    R of pixel 1
 49:40    G of pixel 1
 59:50    B of pixel 1
-63:60    zero
+60       range flag, ``FULL_RANGE`` of the beat
+63:61    zero
 ======== ===============================
 
 ``m_axis_tuser`` is high on the first beat of a frame and ``m_axis_tlast`` on
@@ -242,7 +243,18 @@ sent as 4, and one above 1019 as 1019 (Seabreeze-TMO Specification, section
 Each frame is sent with the ``FULL_RANGE`` that became active at its frame
 start (section 4.3), from its first beat (``m_axis_tuser`` high) to its
 last. The beats of the previous frame keep their own setting, however short
-the blanking between the two frames. Bits 63:60 are zero in both settings.
+the blanking between the two frames.
+
+From release 1.3 on, bit 60 of every beat is the ``FULL_RANGE`` setting with
+which that beat was limited, so that the encoder can flag each frame's range
+without following the configuration packets. The flag travels with the beat
+and is therefore constant over a frame. It follows each beat's own setting
+across a stall of ``m_axis_tready``, a frame cut short by a reset and
+blanking shorter than the pipeline. Bits 63:61 are zero in both settings,
+and bit 60 is zero while ``m_axis_tvalid`` is low, like the rest of
+``m_axis_tdata``. Latency and throughput are as in release 1.2. A receiver
+that ignores bit 60 sees the beats of release 1.2 bit for bit, and beats
+limited with ``FULL_RANGE`` at 0 are equal to release 1.2's in all 64 bits.
 
 5.2 Transfer rules
 ------------------
