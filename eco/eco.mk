@@ -54,12 +54,13 @@ $(ECO_NETLIST): $(ECO_DESIGN)
 eco-latency eco-xcheck eco-sync-depth eco-sync-depth-bad: eco-%: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tools/$(if $(filter xcheck,$*),xcheck,sim).mk BUILD=build $*
 
-# The layout's netlist against the patched RTL, with the reference and the
-# synthesis stages made from the copy. The inner call must not remake the
-# layout, whose synthesis would read the patched RTL too.
-eco-equiv: $(FLOW_WORK)/patch.done $(ECO_DESIGN)
-	$(MAKE) --no-print-directory equiv-layout EQUIV_DIR=$(BUILD)/equiv_eco RTL_FILES="$(ECO_RTL)" \
-	  -o $(FLOW_WORK)/patch.done
+# The final layout's netlist against the release 1.3 RTL, with the
+# reference and the synthesis stages made from that copy. The inner call
+# must not remake the layout, whose synthesis would read the patched RTL
+# too.
+eco-equiv: $(FLOW_WORK)/flag.done $(FLAG_DESIGN)
+	$(MAKE) --no-print-directory equiv-layout EQUIV_DIR=$(BUILD)/equiv_eco RTL_FILES="$(FLAG_RTL)" \
+	  -o $(FLOW_WORK)/flag.done
 
 # ---------------------------------------------------------------------------
 # Mutants of the new logic
@@ -169,7 +170,7 @@ revb-netlist:
 	signoff run signoff/seabreeze_tmo_revb_netlist.toml --only frozen -j 4 --out $(BUILD)/signoff/revb_netlist
 
 
-# Sign-off reads the patched design description in every run, the ECO
+# Sign-off reads release 1.3's design description in every run, the ECO
 # stage's parasitics of release 1.1 included.
-$(ECO_SPEFS) revb-netlist early routed: $(ECO_DESIGN)
-revb-signoff-run: $(ECO_NETLIST)
+$(ECO_SPEFS) revb-netlist early routed: $(FLAG_DESIGN)
+revb-signoff-run: $(FLAG_NETLIST)

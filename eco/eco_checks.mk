@@ -133,8 +133,9 @@ route-change: $(FLOW_WORK)/patch.done
 
 define patch_paths_run
 	PATHS_LEFS="$(LAYOUT_LEFS)" PATHS_LIBS="$(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
-	  PATHS_DEF=$(FLOW_RESULTS)/$(PATCH_STAGE).def PATHS_SPEF=$(CLOCK_SLEW_DIR)/after/$(1).spef PATHS_SDC=$(FUNC_SDC) \
-	  PATHS_CORNER=$(1) PATHS_DELAY=$(2) openroad -no_init -no_splash -threads 4 -exit eco/patch_paths.tcl
+	  PATHS_DEF=$(or $(3),$(FLOW_RESULTS)/$(PATCH_STAGE).def) PATHS_SPEF=$(or $(4),$(CLOCK_SLEW_DIR)/after)/$(1).spef \
+	  PATHS_SDC=$(FUNC_SDC) PATHS_CORNER=$(1) PATHS_DELAY=$(2) PATHS_NETS=$(5) \
+	  openroad -no_init -no_splash -threads 4 -exit eco/patch_paths.tcl
 endef
 
 patch-paths: $(FLOW_WORK)/patch.done

@@ -2,7 +2,9 @@
 # patch_paths.tcl : worst paths through the ECO's new nets
 # ---------------------------------------------------------------------------
 # Run in openroad with PATHS_LEFS, PATHS_LIBS, PATHS_DEF, PATHS_SPEF,
-# PATHS_SDC, PATHS_CORNER and PATHS_DELAY (max for setup, min for hold).
+# PATHS_SDC, PATHS_CORNER and PATHS_DELAY (max for setup, min for hold),
+# and PATHS_NETS, a file of the ECO's net names, or none for the nets
+# named eco_net_*.
 
 proc fail {message} {
   puts "PATCH PATHS FAIL: $message"
@@ -30,8 +32,21 @@ if {[catch {
   fail "design not read: $message"
 }
 
-# Nets that the ECO made, and the nets of its twins' outputs
-set nets [get_nets -quiet eco_net_*]
+# Nets that the ECO made or rewired
+if {[info exists ::env(PATHS_NETS)] && $::env(PATHS_NETS) ne ""} {
+  set names_file [open $::env(PATHS_NETS)]
+  set nets {}
+  foreach name [split [string trim [read $names_file]] "\n"] {
+    set net [get_nets -quiet [string map {\\ {}} $name]]
+    if {[llength $net] == 0} {
+      fail "net $name not found"
+    }
+    lappend nets {*}$net
+  }
+  close $names_file
+} else {
+  set nets [get_nets -quiet eco_net_*]
+}
 if {[llength $nets] == 0} {
   fail "no net of the ECO in $::env(PATHS_DEF)"
 }

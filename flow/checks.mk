@@ -83,13 +83,13 @@ spare_check = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(1) SPARE_LIST=$(SPARE_LIST
 
 .PHONY: spare-coverage spare-coverage-bad spare-used-bad
 
-spare-coverage: $(FLOW_WORK)/patch.done
+spare-coverage: $(FLOW_WORK)/flag.done
 	mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/spares.log) || ($(HIDE_INFO) $(SPARE_DIR)/spares.log; false)
 	$(HIDE_INFO) $(SPARE_DIR)/spares.log
 
 # The broken copy loses every spare cell of one region.
-spare-coverage-bad: $(FLOW_WORK)/patch.done
+spare-coverage-bad: $(FLOW_WORK)/flag.done
 	mkdir -p $(SPARE_DIR)
 	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') 'read_def $(SPARE_DEF)' \
 	  'source flow/regions.tcl' \
@@ -112,7 +112,7 @@ spare-coverage-bad: $(FLOW_WORK)/patch.done
 # gate driving its load from a floating input.
 SPARE_USED_DEF ?= $(SPARE_DEF)
 
-spare-used-bad: $(FLOW_WORK)/patch.done
+spare-used-bad: $(FLOW_WORK)/flag.done
 	mkdir -p $(SPARE_DIR)
 	awk '$$1 == "NETS" { nets = 1 } $$1 == "END" && $$2 == "NETS" { nets = 0 } \
 	     nets && $$1 == "-" { net = $$2; pins = 0; output = "" } \

@@ -162,10 +162,11 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.inputs
 
 # The final stage writes the DEF, netlist and GDS of the routed layout. The
 # ECO stage of flow/eco.mk follows it, and its 7_eco is release 1.1's
-# layout. Release 1.2's patch stage (eco/eco.mk) starts from it, and its
-# 8_patch is the layout that sign-off and the later steps read.
+# layout. Release 1.2's patch stage (eco/eco.mk) starts from it and writes
+# 8_patch. Release 1.3's metal-only stage (eco/flag.mk) starts from that,
+# and its 9_flag is the layout that sign-off and the later steps read.
 BASE_STAGE  = 7_eco
-FINAL_STAGE = 8_patch
+FINAL_STAGE = 9_flag
 
 final: $(FLOW_WORK)/eco.done
 
@@ -216,7 +217,7 @@ ROUTE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_route.png
 
 route-image: $(ROUTE_IMAGE)
 
-$(ROUTE_IMAGE): $(FLOW_WORK)/patch.done
+$(ROUTE_IMAGE): $(FLOW_WORK)/flag.done
 	printf '%s\n' $(foreach lef,$(LAYOUT_LEFS),'read_lef $(lef)') \
 	  'read_def $(FLOW_RESULTS)/$(FINAL_STAGE).def' \
 	  'save_image -width 640 $(foreach hidden,Nets/Power Nets/Ground,-display_option {$(hidden) false}) $@' \
@@ -229,7 +230,7 @@ SPARE_IMAGE = $(FLOW_WORK)/seabreeze_tmo_spares.png
 
 spare-image: $(SPARE_IMAGE)
 
-$(SPARE_IMAGE): $(FLOW_WORK)/patch.done flow/spare_map.py
+$(SPARE_IMAGE): $(FLOW_WORK)/flag.done flow/spare_map.py
 	python3 flow/spare_map.py $(FLOW_RESULTS)/$(FINAL_STAGE).def $@ 640
 
 # The specification's starting utilization: 54% for rev A, within half a

@@ -77,8 +77,8 @@ revb-sram-slew:
 revb-cut-analysis:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) cut-analysis CUT_NAME=revb $(REVB_KEPT)
 
-revb-signoff-run: revb-patch $(ECO_NETLIST)
-	signoff run $(REVB_CONFIG) -j 8 --record
+revb-signoff-run: revb-flag $(FLAG_NETLIST)
+	$(WHOLE_SIGNOFF) $(REVB_CONFIG) -j 8 --record
 
 # Rev B's patch stage writes its chain list beside its netlist.
 .PHONY: revb-spare-image revb-route-image

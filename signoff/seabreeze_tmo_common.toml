@@ -103,13 +103,12 @@ text   = ["else if (row_first > signed'(13'(row_limit)))"]
 reason = "the line stays below HEIGHT, so (2 line - 1) >> (LEVEL + 2) never exceeds row_limit = (HEIGHT - 1) >> (LEVEL + 1)"
 
 # ---------------------------------------------------------------------------
-# Targets of release 1.2's ECO
+# Targets of release 1.3's ECO
 # ---------------------------------------------------------------------------
-# No release 1.1 cell moves, is resized or is removed (fill is not counted).
-# The ECO adds 86 logic cells and 132 spare cells in both revisions, and the
-# leaf buffers and repair buffers that its layout needs, a few at most. The
-# router routes the changed nets again, about 250, and may move up to twice
-# as many of their neighbours (rev A 462 nets in all, rev B about 615).
+# No cell is added, moved, resized or removed, fill and taps included. The
+# stage rewires 8 nets, 2 of them new, and the router may move their
+# neighbours: 21 nets in rev A and 28 in rev B in all (run 36). The goal
+# leaves about a third more.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -124,9 +123,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-min    = 218
-max    = 230
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 750
+max    = 40

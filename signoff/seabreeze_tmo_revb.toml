@@ -5,31 +5,32 @@ include = ["signoff/seabreeze_tmo.limits.toml", "signoff/seabreeze_tmo_common.to
 patience = 4
 
 # Rev B is rev A's release 1.1 database placed again in the narrower outline,
-# in a work folder of its own, with release 1.2's cells added to it. The
-# patched RTL and its synthesis are rev A's.
-design = "build/eco/design.json"
+# in a work folder of its own, with release 1.2's cells added to it and
+# release 1.3's range flag wired on its spares. The patched RTL and its
+# synthesis are rev A's.
+design = "build/flag/design.json"
 
 [vars]
 work       = "build/revb/seabreeze_tmo"
-stage      = "8_patch"
-base_stage = "7_eco"
+stage      = "9_flag"
+base_stage = "8_patch"
 
 [files]
-synth = "build/eco/flow/seabreeze_tmo/results/1_synth.v"
+synth = "build/flag/flow/seabreeze_tmo/results/1_synth.v"
 def   = "$work/results/$stage.def"
 gds   = "$work/results/$stage.gds"
 
 # ---------------------------------------------------------------------------
-# Frozen placement
+# Frozen base layers
 # ---------------------------------------------------------------------------
-# As for rev A, every release 1.1 cell of rev B keeps its master and place,
+# As for rev A, every release 1.2 cell of rev B keeps its master and place,
 # and via4 and met5 are held. The rule that rev B's netlist is rev A's
 # apart from repair is checked by signoff/seabreeze_tmo_revb_netlist.toml.
 [frozen]
 start  = "$work/results/$base_stage.def"
-keep   = ["placement", "pins", "outline"]
+keep   = ["base_layers", "pins", "outline"]
 layers = ["via4", "met5"]
-reason = "release 1.2 is an all-layer ECO of rev B's release 1.1 layout: new cells go on free sites, fill leaves only where they need sites, and the router may move neighbouring nets on met1 to met4"
+reason = "release 1.3 is a metal-only ECO of rev B's release 1.2 layout: rev A's spare cell is wired in on met1 to met4, and the router may move neighbouring nets there"
 
 # ---------------------------------------------------------------------------
 # Targets of rev B
