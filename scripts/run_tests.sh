@@ -19,6 +19,17 @@ set -u
 mkdir -p build/tests
 order=()
 
+# Stopped from outside: every make call and tool started from here stops
+# too, so that no lane goes on writing into the build folder.
+stop_tree() {
+  local child
+  for child in $(pgrep -P "$1"); do
+    stop_tree "$child"
+    kill -TERM "$child" 2> /dev/null
+  done
+}
+trap 'trap - INT TERM HUP; echo "run_tests.sh: stopped, ending every lane"; stop_tree $$; wait; exit 130' INT TERM HUP
+
 run_one() {
   local target=$1
   local log="build/tests/$target.log"
