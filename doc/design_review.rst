@@ -690,3 +690,127 @@ the findings R6-1 to R6-11. Both sets are listed below.
        request is held one cycle later at worst. Section 10.4 counts that
        cycle.
      - Sign-off ``crossings``, run 34.
+
+==========================
+8 Review of release 1.3
+==========================
+
+Release 1.3 sends the range flag in bit 60 of the output beat and is made
+in the metal and via layers alone (specification, sections 8.3 and 14.5).
+The findings R7-1 to R7-3 came from the sign-off and release runs of
+release 1.2 (run record 25). A reviewer with no part in the change then
+worked the cases of a stall on the first and last beat of a frame, a cut
+frame, a core reset with a beat in the skid entry and scan shift across the
+changed registers through the specification and the ECO plan alone, with
+the findings R8-1 to R8-7. The first reading of the stall case (R8-1) rests
+on a detail that the plan did not state, and was settled by a mutant and a
+probe of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - The first clean-clone ``make signoff`` of release 1.2 ran without
+       ``HOME``, and the layout extractor of LVS stopped.
+     - medium
+     - The Makefile gives a run with ``HOME`` unset or empty a home folder
+       in the build folder.
+     - ``make signoff`` on a clean clone with ``HOME`` empty, run 37 (run
+       record 26).
+   * - R7-2
+     - After that failure an orphaned ``make`` went on writing rev B's flow
+       in the clone, and ``make release-reva`` then ran beside rev B's
+       sign-off.
+     - medium
+     - ``scripts/run_tests.sh`` stops every process that it started when
+       it is interrupted or stopped, and every whole sign-off run
+       (``signoff-run``, ``revb-signoff-run``, ``release-reva``,
+       ``release-revb``) waits on one lock file in the build folder, so
+       two of them never run at once, whichever make call started them.
+     - An interrupted ``make signoff`` on a clean clone left no process
+       behind, and the release runs 38 and 39 ran one after the other
+       (run record 26).
+   * - R7-3
+     - The README's first picture was release 1.1's routed rev A, so the
+       hand-off showed no picture of the released layout.
+     - low
+     - The README shows the routed layouts of release 1.3 of both
+       revisions with the changed area marked, and a zoom on the used
+       spares and the rewired nets.
+     - ``make flag-image`` and ``revb-flag-image`` in ``make signoff``,
+       run 37.
+   * - R8-1
+     - A stall with the last beat of a cut frame in the skid entry and the
+       next frame's first beat, of the other setting, waiting in the
+       lanes: wired as a plain data input from the lanes' tag, the skid
+       entry's bit 60 would take the waiting beat's flag.
+     - none
+     - The plan now states that the skid entry's bits are registers with
+       a load enable, which hold while the entry is full, so only the data
+       input moves. A mutant that reloads bit 60 while the entry is full
+       was also found to be equivalent: at least two empty slots, which
+       carry the old setting, separate the frames in the lanes, so the
+       beat behind a held beat always has the same flag. A probe of the
+       bench saw no cycle where they differ in 6,065 full cycles of the
+       ``full_range`` run and 67,016 of the ``backpressure`` run.
+     - The stage's function check before routing (no register differs),
+       the equivalence proofs of ``make eco-equiv`` and sign-off's
+       ``equiv``, run 36.
+   * - R8-2
+     - The select of the new term was found by structure, and the plan
+       did not say that it must include the lanes' valid. Without it, a
+       bubble's tag would show in bit 60 while ``m_axis_tvalid`` is low.
+     - medium
+     - Section 14.5 defines the select (port register free, skid entry
+       empty, lanes' beat valid), and the stage checks the edited netlist
+       by function against the synthesized release 1.3 netlist before any
+       wire is routed, and stops on any difference.
+     - The stage's check, run 36 (0 of 12,279 registers differ); mutant
+       ``range_flag_idle``, killed; ``make flag-diff-bad``.
+   * - R8-3
+     - The plan gave the new gate on the paths from ``m_axis_tready`` no
+       timing budget and no remedy for a setup miss.
+     - medium
+     - Sign-off's setup check at ss judges the paths in each revision, and
+       section 14.5 names the remedy for a miss. The worst path through the
+       rewired nets is recorded for each revision.
+     - ``make flag-paths`` and ``revb-flag-paths``, sign-off's slack
+       check, run 36 (rev A +0.230 ns at ss through the mux).
+   * - R8-4
+     - The plan named no latency, four-state or synchronizer test on the
+       release 1.3 RTL, no RTL freeze and no mutants of the new logic.
+     - medium
+     - ``make flag-latency``, ``flag-xcheck`` and ``flag-sync-depth`` run
+       on the release 1.3 RTL, the freeze is declared at commit a9b0a3d,
+       and five mutants of the flag are killed.
+     - ``make flag-mutants``, runs 36 and 37.
+   * - R8-5
+     - The mutant that takes the flag from lane 1's tag was called
+       equivalent because the tags are equal in every cycle, which is not
+       so after power-up, since the tags have no reset.
+     - low
+     - Section 15.3 states the condition: the tags of every valid beat are
+       equal in the two lanes, and a tag reaches the port only with a valid
+       beat.
+     - The mutant passes all twelve bench runs, as the condition says.
+   * - R8-6
+     - Sign-off's frozen check holds only via4 and met5, while the power
+       grid also has straps on met4, where the router works.
+     - low
+     - The supply nets of the final DEF, on every layer, must equal
+       release 1.2's, and the mask comparison holds every base layer.
+     - ``make flag-route-change`` and ``mask-compare`` (and their rev B
+       forms), run 36.
+   * - R8-7
+     - Wording: the register count of section 14.5 against the flop count
+       of section 2.1, section 1.3 without release 1.3, and the
+       interface's sentence on beats limited with ``FULL_RANGE`` at 0.
+     - low
+     - Each sentence is corrected.
+     - None needed.

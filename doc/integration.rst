@@ -221,7 +221,8 @@ The folders of a package are listed below.
 Folder      Contents
 =========== =================================================================
 layout      the routed database of the final stage (7_eco at release 1.1,
-            8_patch from release 1.2) in the router's own format,
+            8_patch at release 1.2, 9_flag from release 1.3) in the router's
+            own format,
             the same layout as DEF for other tools, and the GDS
 views       the abstract LEF, both netlists, Liberty and SPEF at
             ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of the
@@ -326,3 +327,27 @@ beat through the lanes, and no path of it has a timing exception. Release
 ``core_rst_n`` rises (specification, section 10.4), and ``core_rst_n``
 keeps its minimum of 5 T_s + 4 T_c.
 
+
+13 Range flag and masks of release 1.3
+======================================
+
+From release 1.3 on, bit 60 of ``m_axis_tdata`` is the range flag: the
+``FULL_RANGE`` setting with which the beat was limited, 0 for codes 4 to 1019
+and 1 for 0 to 1023 (Seabreeze-TMO Interface, section 5.1). The encoder can
+take the full-range flag of its stream from the first beat of each frame
+(``m_axis_tuser`` high), since the bit is constant over a frame. Bits 63:61
+stay zero, and bit 60 is zero while ``m_axis_tvalid`` is low. Port timing,
+latency and throughput are those of release 1.2, and so are the port budget
+of ``m_axis_tdata[60]`` and its pin. An encoder that ignores bit 60 sees
+release 1.2's beats.
+
+Release 1.3 is a metal-only revision of release 1.2 in both revisions. Its
+base layers are release 1.2's, and the masks that change for the chip are
+mcon, met1, via, met2, via2, met3, via3 and met4, by the layer comparison
+of each revision's GDS (run 36 of the run records). li1, via4, met5 and
+every layer below li1 are unchanged. The chip takes release 1.3's GDS and
+views whole. The pins, the outline, the SRAM places, the power grid and
+every cell's place, master and orientation are release 1.2's. The change
+uses two spare cells of the output stage's groups, ``spare_g087_mux2_0``
+and ``spare_g084_buf_1`` in both revisions, which are no longer free for a
+later fix.

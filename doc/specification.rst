@@ -66,6 +66,12 @@ reset (section 10.4). It is made as an ECO of release 1.1 in all layers in
 both revisions (section 14.4): every release 1.1 cell keeps its place, and
 the ports, pins, outline, latency and throughput stay as they were.
 
+Release 1.3 sends each beat's ``FULL_RANGE`` setting in bit 60 of the output
+beat (section 8.3), so that the encoder can flag each frame's code range
+without following the configuration packets. It is made in the metal and
+via layers alone, on release 1.2's spare cells (section 14.5), so every
+base layer of release 1.2 stays as it was.
+
 ====================
 2 Units and pipeline
 ====================
@@ -510,6 +516,14 @@ by its own bit. The beats of the earlier frame that are still in the
 pipeline keep the earlier setting, however short the blanking and whatever
 is read behind them. The skid entry also loads while no beat is offered,
 and that value is never used.
+
+From release 1.3 on, the same bit is also sent as bit 60 of the output beat
+(Seabreeze-TMO Interface, section 5.1). The top level places lane 0's tag
+bit in bit 60 of the output stage's data, so it passes the skid entry and
+the port register with the pixels of its beat and is never limited. Bits
+63:61 stay zero. Because the bit is the beat's own tag and not the
+decoder's active setting, it is right for the beats of a cut frame and for
+those still in the pipeline when the next frame's setting becomes active.
 
 This also holds after a stream reset. Its flush discards the unread beats of
 the frame that it cuts, and a configuration packet and the next start of
@@ -1595,6 +1609,80 @@ Core reset hold                      ``inv_1``, ``or2_1``, ``sdfxtp_1``   3
 All new cells lie beside the units that they serve, and no new net crosses
 the die.
 
+14.5 Metal-only ECO of release 1.3
+----------------------------------
+
+Release 1.3 sends the range flag in bit 60 of the output beat (section 8.3)
+and is made in the metal and via layers alone, on release 1.2's spares.
+Release 1.2's base layers count as taped out, so every cell of release 1.2,
+fill and taps included, keeps its master, place and orientation. The stage
+starts from release 1.2's final database of each revision, whose SHA-256
+sum must equal the one in release 1.2's hand-off manifest.
+
+The registers that the change touches are found by function. The
+synthesized release 1.2 and 1.3 netlists are compared register by register,
+with the logic in front of each register pin sampled on 512 patterns of the
+registers and ports that it reads (``eco/register_diff.py``), so that gate
+and net names, which synthesis numbers anew, do not matter. Two of the
+12,072 registers and clock gates differ (12,042 flops, section 2.1, and 30
+clock gates):
+
+============================= ===================================== ==============================
+Register                      Release 1.2 input                     Release 1.3 input
+============================= ===================================== ==============================
+``u_output.skid_q[60]``       tie low                               lane 0's tag bit 2
+                                                                    (``u_lane0.tag_q[20][2]``)
+``u_output.m_axis_tdata[60]`` skid bit 60 or the held value         the same, or the lane's flag
+                                                                    when the lanes' beat is loaded
+============================= ===================================== ==============================
+
+Both registers exist in release 1.2, because synthesis keeps registers
+whose input is constant, so the change needs no spare flop, and clock,
+reset and scan are unchanged. The skid entry's bits are registers with a
+load enable (``sedfxtp``), which hold while the entry is full, so only the
+data input of bit 60 moves from its tie to the flag. The port register's
+input gains one term, the flag AND the select under which the port register
+takes the lanes' beat, which is high only while the port register is free,
+the skid entry empty and the lanes' beat valid. The port register's other
+two terms, the skid entry's beat and the held value, are then both low, so
+one spare ``mux2_1`` adds the term. It passes the old input while the
+select is low and the flag while it is high. The select is found at the
+gate in front of bit 59, as the input that pairs with lane 1's output
+register. The estimate was one spare gate and no flop, against the 16
+gates and one flop of each of the output stage's six groups.
+
+The flag's register lies about 430 um west of the port register, and the
+copy of its buffer tree nearest to the two new loads is a ``buf_1`` 130 um
+(rev A) and 155 um (rev B) away from them. Taken from there, the new wire
+put that buffer over its limits at ss (84.3 fF against 81.5 fF, and 1.549
+ns of slew against 1.5 ns, in the first trial of run 36). The new loads
+therefore take the flag through a spare ``buf_4`` of their own, the free
+one nearest to the flag's register, whose input joins the register's
+output net. The patch is two spare cells, a ``mux2_1`` and a ``buf_4``.
+
+Because the select is found by structure, the edited netlist is checked by
+function before any wire is routed: its registers' inputs must be those of
+the synthesized release 1.3 netlist, by the same sampled comparison, and
+the stage stops otherwise. The equivalence checks of the final netlist then
+prove it.
+
+The stage (``eco/range_flag.tcl``) takes the free spare ``mux2_1`` nearest
+to the port register and the buffer as above, both from the output stage's
+groups in rev A. Rev B takes the same instances, so its netlist stays rev
+A's apart from repair. The changed nets lose their wires and are routed
+again by incremental global and detailed routing on met1 to met4. The
+router may move neighbouring nets, and each one that it changes is
+counted. Antenna violations may only be cured by metal bridges, since a
+diode would be a new cell. The stage stops if any cell has been added,
+removed, moved, resized or turned, and no repair follows it. The mux adds
+one gate to the paths from ``m_axis_tready`` into the port register, which
+sign-off's setup check at ss judges in each revision. A setup miss would
+take the next nearest spare mux or a spare buffer on the select, and a slew
+or hold miss a spare buffer or inverter. Sign-off then holds the
+base layers, the pins, the outline and the power grid's via4 and met5 to
+release 1.2's database, and proves the netlist equal to the synthesized
+release 1.3 netlist.
+
 ===============
 15 Verification
 ===============
@@ -1641,6 +1729,17 @@ Run                            Checks
                                short, discarded packets, and core and stream resets
 ============================== ====================================================================
 
+Every run compares all 64 bits of each output beat with the model, so bit
+60 is checked on every beat of every run. A second check on every transfer,
+also for beats whose pixels the model cannot predict, requires bits 63:61 to
+be zero and bit 60 to equal the setting of the beat's frame and to stay
+constant over the frame, and every run checks that ``m_axis_tdata`` is zero
+while ``m_axis_tvalid`` is low. The ``full_range`` run compares the flag of
+each frame with the setting that it sent for that frame, across stalls over
+a frame's end, short frames back to back and frames cut by a stream reset,
+and fails if no beat of a cut frame, or of all frames, came out with the
+flag at 0 or at 1.
+
 Sign-off takes at most twelve runs, so the two backpressure seeds share one
 run (``+seeds=2``). The ``full_range`` run counts each of the ten codes as
 the lanes produce it in each setting, and fails if one of the twenty counts
@@ -1669,9 +1768,25 @@ clock-pin-slew-bad``) and the pin comparison between the revisions. A
 mutant script for the output range logic (``tests/full_range_mutants.sh``)
 applies each of its ten mutants to a copy of the RTL and runs the
 ``full_range`` run on it. It fails when a mutant survives or does not
-apply. The latency, four-state and synchronizer depth tests run on the
-release 1.2 RTL (``make eco-latency``, ``eco-xcheck`` and
-``eco-sync-depth``).
+apply. The range flag's script (``tests/range_flag_mutants.sh``) does the
+same with five mutants of release 1.3: the flag tied low, taken from the
+decoder's active setting instead of the beat's tag, put into bit 61, left
+out of the skid entry, and left on the port while ``m_axis_tvalid`` is low.
+A sixth, the flag taken from lane 1's tag, is left out because it is
+equivalent at the ports: both lanes load the same tag at the same advance
+edges, so the tags of every valid beat are equal in the two lanes, and a
+tag reaches the port only with a valid beat. The tags have no reset, so
+the two lanes' tags can differ after power-up, but only on beats that are
+not valid. ``make flag-mutants`` runs
+both scripts on the release 1.3 RTL, and ``make flag-mutants-bad`` shows
+that a mutant that only adds a comment is reported as a survivor. A
+mutant that reloads the skid entry's bit 60 while the entry is full is
+equivalent as well and is not in the set: the frames are separated in the
+lanes by at least two empty slots that carry the earlier setting, so the
+beat behind a held beat always has the held beat's flag (design review,
+R8-1). The latency, four-state and synchronizer depth tests run on the
+release 1.3 RTL (``make flag-latency``, ``flag-xcheck`` and
+``flag-sync-depth``).
 
 The SRAM views are typical only and characterized at input slews up to 0.04
 ns. Every SRAM input is designed to a slew of 0.5 ns at ss, which the SRAM
@@ -1705,3 +1820,7 @@ first RTL freeze of release 1.2, at commit 636eb6a, held the range field
 for the metal-only attempt. It is declared again at commit d272559, which
 adds the core reset hold and the setting carried with each beat, the RTL
 that the ECO of section 14.4 builds.
+
+Release 1.3's change is a second patch, ``eco/range_flag.patch``, which
+``make flag-src`` applies to a copy of release 1.2's patched sources. Its
+RTL freeze is declared at commit a9b0a3d.
