@@ -36,7 +36,10 @@ run_one() {
   local block="build/tests/$target.block"
   local start status
   start=$(date +%s)
-  if make --no-print-directory "$target" > "$log" 2>&1; then
+  # In the background, so that a stop reaches the trap above at once and
+  # not only when this target ends
+  make --no-print-directory "$target" > "$log" 2>&1 &
+  if wait $!; then
     status=pass
   else
     status=fail
