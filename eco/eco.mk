@@ -58,7 +58,7 @@ eco-latency eco-xcheck eco-sync-depth eco-sync-depth-bad: eco-%: $(ECO_DESIGN)
 # reference and the synthesis stages made from that copy. The inner call
 # must not remake the layout, whose synthesis would read the patched RTL
 # too.
-eco-equiv: $(FLOW_WORK)/flag.done $(FLAG_DESIGN)
+eco-equiv: $(FLOW_WORK)/flag.done
 	$(MAKE) --no-print-directory equiv-layout EQUIV_DIR=$(BUILD)/equiv_eco RTL_FILES="$(FLAG_RTL)" \
 	  -o $(FLOW_WORK)/flag.done
 
@@ -169,8 +169,3 @@ revb-patch: revb-final $(REVA_WORK)/patch.done
 revb-netlist:
 	signoff run signoff/seabreeze_tmo_revb_netlist.toml --only frozen -j 4 --out $(BUILD)/signoff/revb_netlist
 
-
-# Sign-off reads release 1.3's design description in every run, the ECO
-# stage's parasitics of release 1.1 included.
-$(ECO_SPEFS) revb-netlist early routed: $(FLAG_DESIGN)
-revb-signoff-run: $(FLAG_NETLIST)

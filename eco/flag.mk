@@ -82,3 +82,9 @@ $(FLAG_DIFF): $(ECO_NETLIST) $(FLAG_NETLIST) eco/register_diff.py
 	python3 eco/register_diff.py $(FLAG_LIBERTY) $(ECO_NETLIST) $(FLAG_NETLIST) > $@.new
 	mv $@.new $@
 	cut -c1-160 $@
+
+# Sign-off reads release 1.3's design description in every run, the ECO
+# stage's parasitics of release 1.1 included. These lines follow the
+# variables' definitions, since make expands prerequisites as it reads.
+$(ECO_SPEFS) revb-netlist early routed eco-equiv: $(FLAG_DESIGN)
+revb-signoff-run: $(FLAG_NETLIST)

@@ -5,7 +5,7 @@
 
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_REVISIONS  = reva revb
-HANDOFF_RELEASE   ?= 1.2
+HANDOFF_RELEASE   ?= 1.3
 HANDOFF_RECORD    ?= doc/handoff/release_$(HANDOFF_RELEASE)
 HANDOFF_LOGS       = $(BUILD)/handoff_logs
 HANDOFF_MANIFEST   = python3 flow/handoff_manifest.py

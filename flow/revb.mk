@@ -77,7 +77,7 @@ revb-sram-slew:
 revb-cut-analysis:
 	$(MAKE) --no-print-directory $(REVB_SETTINGS) cut-analysis CUT_NAME=revb $(REVB_KEPT)
 
-revb-signoff-run: revb-flag $(FLAG_NETLIST)
+revb-signoff-run: revb-flag
 	$(WHOLE_SIGNOFF) $(REVB_CONFIG) -j 8 --record
 
 # Rev B's patch stage writes its chain list beside its netlist.
