@@ -84,12 +84,12 @@ eco-mutants-bad: $(ECO_DESIGN)
 # ---------------------------------------------------------------------------
 # Start database
 # ---------------------------------------------------------------------------
-# The stage starts only from release 1.1's database, as its hand-off
-# manifest gives it. Arguments: database, manifest.
+# An ECO stage starts only from its release's database, as that release's
+# hand-off manifest gives it. Arguments: database, manifest.
 define check_release_base
 	@expected=$$(awk '$$1 == "layout/seabreeze_tmo.odb" { print $$3 }' $(2)); \
 	actual=$$(sha256sum $(1) | cut -d' ' -f1); \
-	echo "start $(1) sha256 $$actual, release 1.1 manifest $$expected"; \
+	echo "start $(1) sha256 $$actual, manifest $(2) $$expected"; \
 	test -n "$$expected" && test "$$actual" = "$$expected"
 endef
 
