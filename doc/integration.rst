@@ -257,7 +257,12 @@ GDS held the write time in the header of the library and of every cell.
 The routed databases, DEF and GDS files listed in the manifests of release
 1.1 are byte for byte those that ``make signoff`` rebuilt on a clean clone
 (run 20 of the run records), so a package rebuilt with the flow's pinned
-thread counts matches them in every file but the SPEF.
+thread counts matches them in every file but the SPEF. The same holds for
+release 1.2 (run 34) and release 1.3 (run 37), whose final databases and GDS
+files in the work area of run 36 were also equal to the manifests' byte for
+byte. Release 1.3's package was built at commit e7252c3 with the sign-off
+figures of run 37 in its ``runs/signoff.csv``, which its manifest header
+reports as a local change.
 
 ================================
 10 Differences between revisions
