@@ -65,6 +65,13 @@ not reached or the figure was not measured.
                             PASS (clean clone)                                +0.094
    35   073bd0f             release, both PASS     +0.099, +0.288   0         +0.104,    --              0    --             `r25_release_1_2.rst`_
                                                                               +0.094
+   36   a9b0a3d to af21eb5  metal-only ECO, A and  +0.099, +0.288   0         +0.104,    --              0    54.3%, 60.4%   `r26_metal_only_flag.rst`_
+                            B, sign-off subsets                               +0.094
+   37   e7252c3             make signoff, both     +0.099, +0.288   0         +0.104,    --              0    54.3%, 60.4%   `r26_metal_only_flag.rst`_
+                            PASS (clean clone,                                +0.094
+                            HOME empty)
+   38   e7252c3             release, rev A PASS    +0.099           0         +0.104     --              0    --             `r26_metal_only_flag.rst`_
+   39   e7252c3             release, rev B PASS    +0.288           0         +0.094     --              0    --             `r26_metal_only_flag.rst`_
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -89,7 +96,8 @@ not reached or the figure was not measured.
 .. _r23_changed_nets_route.rst: r23_changed_nets_route.rst
 .. _r24_base_layer_eco.rst: r24_base_layer_eco.rst
 .. _r25_release_1_2.rst: r25_release_1_2.rst
+.. _r26_metal_only_flag.rst: r26_metal_only_flag.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off runs are
-kept in ``signoff.csv``, which they wrote with ``--record`` (run 34).
+kept in ``signoff.csv``, which they wrote with ``--record`` (run 37).

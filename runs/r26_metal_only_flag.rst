@@ -133,3 +133,94 @@ went from 14 processes in the clone to none within 10 seconds:
 
    run_tests.sh: stopped, ending every lane
    make: *** [Makefile:101: signoff] Error 130
+
+Sign-off, run 37
+================
+
+Run 37 is ``make signoff`` on a clean clone of commit e7252c3, started with
+``HOME`` empty (``env -i ... HOME= make signoff``). It rebuilt release 1.1
+and release 1.2 of both revisions from the sources, and each stage's start
+database matched its release's manifest:
+
+::
+
+   start build/flow/seabreeze_tmo/results/7_eco.odb sha256 2068e2be...70f3, release 1.1 manifest 2068e2be...70f3
+   start build/flow/seabreeze_tmo/results/8_patch.odb sha256 79fff702...3d76, release 1.1 manifest 79fff702...3d76
+
+The second line names release 1.1 by an old text of the check; the sum is
+release 1.2's, and the check now names the manifest that it reads. The
+metal-only stage then chose the same spares and routes as in run 36, and
+both revisions passed the whole sign-off and every own check:
+
+::
+
+   SIGNOFF PASS seabreeze_tmo: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS seabreeze_tmo_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   41 passed, 0 failed
+
+The run took 118 minutes (rev A's sign-off 30, rev B's 28, the flows and
+ECO stages of both revisions 27, release 1.2's clock pin slew check 15, the
+rest the own checks), and a landing test on another clone ran beside its
+last 22 minutes. An earlier attempt on commit 9ff413f stopped in its first
+stage: release 1.1's ECO parasitics read the sign-off configuration, which
+names release 1.3's design description, and a prerequisite written before
+that variable was defined left it unbuilt. The fix is commit e7252c3.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             1.2 rev A   1.3 rev A   1.2 rev B   1.3 rev B
+=================================  ==========  ==========  ==========  ==========
+Setup at ss_100C_1v60, ns          +0.099      +0.099      +0.288      +0.288
+Setup at tt_025C_1v80, ns          +2.766      +2.724      +3.112      +2.925
+Hold at ff_n40C_1v95, ns           +0.104      +0.104      +0.094      +0.094
+Static IR drop                     0.45%       0.45%       0.51%       0.51%
+Power at tt on the workload, mW    188.7       188.7       190.3       190.3
+Clock latency at ss, ns            3.533       3.533       3.949       3.949
+Clock pin slew at tt (sign-off)    115.0 ps    115.0 ps    106.9 ps    106.9 ps
+Cells added, moved, resized,       --          0, 0, 0, 0  --          0, 0, 0, 0
+removed (``frozen``)
+Nets routed again (``frozen``)     --          21          --          28
+Mutants, all and control           93.3%, 80%  93.3%, 80%  93.3%, 80%  93.3%, 80%
+Router DRC, DRC, LVS               clean       clean       clean       clean
+=================================  ==========  ==========  ==========  ==========
+
+Setup at tt fell by 0.04 ns in rev A and 0.19 ns in rev B. The worst tt path
+now runs through the new mux into bit 60 of the port register, while setup
+and hold at the signed-off corners stay release 1.2's. Every own check of
+the list passed: the release 1.3 RTL's latency (25 cycles), four-state,
+mutant and synchronizer depth checks, the scan shift of both revisions at
+their unchanged chain lengths, the reset release test on rev A's routed
+netlist, the equivalence checker's proof of the final layout against the
+release 1.3 RTL, the floorplan, region, pin, cut and SRAM slew checks, the
+spare coverage of both revisions with the two used spares counted as used,
+release 1.2's cell and clock pin slew records, the mask comparison and the
+supply net comparison of both revisions, and the pictures.
+
+Release runs 38 and 39
+======================
+
+``make release`` in the same clone ran ``signoff run --release`` on rev A
+and then on rev B, each waiting on the sign-off lock, so the two did not
+overlap. The hand-off package was built beside them with ``make handoff``
+and its manifests recorded in ``doc/handoff/release_1.3``; ``make
+handoff-check`` passes on it.
+
+::
+
+   SIGNOFF PASS seabreeze_tmo: 30 passed; not applicable: lock, rebuilt, levels, faults
+   === release-reva: pass (1708 s)
+   SIGNOFF PASS seabreeze_tmo_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+   === release-revb: pass (1811 s)
+   2 passed, 0 failed
+
+The release check ``record`` compared each revision's figures with those
+that run 37 wrote to ``runs/signoff.csv`` and passed. ``make release`` took
+59 minutes.
+
+Landing test
+============
+
+The landing test on a clean clone of commit 27dd672 (``.ci/run``) gave ``52
+passed, 0 failed`` in 35 minutes, with both metal-only stages, the mask
+comparisons and their failing cases, while run 37 ended and run 38 ran
+beside it. It no longer runs release 1.2's clock pin slew check of its new
+flops (7 minutes), which ``make signoff`` still runs.
