@@ -781,7 +781,7 @@ probe of the bench.
        section 14.5 names the remedy for a miss. The worst path through the
        rewired nets is recorded for each revision.
      - ``make flag-paths`` and ``revb-flag-paths``, sign-off's slack
-       check, run 36 (rev A +0.230 ns at ss through the mux).
+       check, run 36 (rev A +0.233 ns at ss through the mux).
    * - R8-4
      - The plan named no latency, four-state or synchronizer test on the
        release 1.3 RTL, no RTL freeze and no mutants of the new logic.
