@@ -223,4 +223,6 @@ The landing test on a clean clone of commit 27dd672 (``.ci/run``) gave ``52
 passed, 0 failed`` in 35 minutes, with both metal-only stages, the mask
 comparisons and their failing cases, while run 37 ended and run 38 ran
 beside it. It no longer runs release 1.2's clock pin slew check of its new
-flops (7 minutes), which ``make signoff`` still runs.
+flops (7 minutes), which ``make signoff`` still runs. On a clean clone of
+commit 6b52c74, with nothing beside it, it gave ``52 passed, 0 failed`` in
+35 minutes as well.
