@@ -120,8 +120,8 @@ A frame may be cut short by a start of frame before H lines (the active
 The design then keeps the cut frame's output as far as it went and starts the
 new frame. Lines sent after the H-th line of a frame are dropped and do not
 appear at the output. After a reset, pixel beats are dropped until the first
-start of frame. The output of a stream that breaks the rules above is not
-specified.
+start of frame. Beats that are dropped need not form whole lines. The output
+of a stream that breaks the rules above is not specified.
 
 3.4 Flow control
 ----------------
@@ -194,11 +194,14 @@ Skip      pixel                               pixel beat taken normally         
 4.3 Activation
 --------------
 
-The shadow registers become active at the next frame start, which is the
-moment the decoder takes a start of frame beat from the FIFO. The active
-registers then stay unchanged for the whole frame. A frame start at which the
-active ``WIDTH`` or ``HEIGHT`` changes is a size change, and it clears the
-written flags of the adaptation state before the frame uses them.
+The shadow registers become active at the frame announce, the cycle in
+which a start of frame beat is at the head of the FIFO and the previous
+frame's pyramid flush and state writes are done (section 7.5). ``FULL_RANGE``
+follows some cycles later, when the decoder reads the beat once the expand
+holds the frame's first grid columns. No beat is read between the two. The
+active registers then stay unchanged for the whole frame. A frame announce at
+which the active ``WIDTH`` or ``HEIGHT`` changes is a size change, and it
+clears the written flags of the adaptation state before the frame uses them.
 ``FULL_RANGE`` takes effect at the output port from the frame's first beat,
 as section 5.1 describes.
 
@@ -240,10 +243,10 @@ sent as 4, and one above 1019 as 1019 (Seabreeze-TMO Specification, section
 1              0 to 1023              none
 ============== ====================== ==============================
 
-Each frame is sent with the ``FULL_RANGE`` that became active at its frame
-start (section 4.3), from its first beat (``m_axis_tuser`` high) to its
-last. The beats of the previous frame keep their own setting, however short
-the blanking between the two frames.
+Each frame is sent with the ``FULL_RANGE`` that became active when its start
+of frame beat was read (section 4.3), from its first beat (``m_axis_tuser``
+high) to its last. The beats of the previous frame keep their own setting,
+however short the blanking between the two frames.
 
 From release 1.3 on, bit 60 of every beat is the ``FULL_RANGE`` setting with
 which that beat was limited, so that the encoder can flag each frame's range
@@ -336,10 +339,10 @@ also free.
 --------------------------------
 
 A packet accepted during a frame goes to the shadow registers and applies at
-the next frame start. When several packets are accepted before one frame
-start, the last one applies. Packets and pixel beats are handled in the order
-of the input stream, so a packet sent before a start of frame applies to that
-frame and a packet sent after it applies to the next.
+the next frame announce (section 4.3). When several packets are accepted
+before one frame announce, the last one applies. Packets and pixel beats are
+handled in the order of the input stream, so a packet sent before a start of
+frame applies to that frame and a packet sent after it applies to the next.
 
 7.3 Packets cut short
 ---------------------
@@ -360,18 +363,23 @@ holds that beat and the one beat already on its way is held in the skid
 entry. The pipeline stops in the next cycle. SRAM reads that were issued
 before the stall are completed into their read data registers, which hold
 them until the stall ends, so no word is lost or read twice. When
-``m_axis_tready`` returns, the beats follow in order with no gap. While the
-stall lasts the FIFO fills and ``s_axis_tready`` falls.
+``m_axis_tready`` returns, the beats follow in order, and the stall adds no
+gap of its own. While the stall lasts the FIFO fills and ``s_axis_tready``
+falls.
 
 7.5 Start of frame during the grid flush
 ----------------------------------------
 
 When a start of frame reaches the head of the FIFO while the previous frame's
 pyramid flush or state writes are still pending, the start of frame waits
-until they have finished. The new configuration then becomes active, and the
-beat is taken once the expand holds the grid columns for the first position of
-the frame. Beats behind it wait in the FIFO, and ``s_axis_tready`` falls if it
-fills. No beat is lost.
+until they have finished. The new configuration then becomes active at the
+frame announce, and the beat is taken, with ``FULL_RANGE``, once the expand
+holds the grid columns for the first position of the frame (section 4.3).
+Beats behind it wait in the FIFO, and ``s_axis_tready`` falls if it fills. No
+beat is lost. After the last beat of a complete 1920 x 1080 frame is read,
+the next start of frame is read at most 2,085 core cycles later (19.7 us at
+the nominal clock), not counting cycles in which ``m_axis_tready`` stalls
+the output (Seabreeze-TMO Specification, section 5.4).
 
 7.6 Reset during traffic
 ------------------------
@@ -380,8 +388,11 @@ A stream reset in mid-traffic discards all beats that the core has not read
 from the FIFO when the flush request reaches it. The output of the interrupted
 frame is a prefix of its expected beats and may end inside a line. The next
 beat at the output is the start of a later frame, and the adaptation state and
-the configuration are kept. A beat offered in the cycle in which the reset
-asserts may or may not be accepted, and it is discarded either way.
+the configuration are kept. A grid flush that has begun runs to its end. A
+start of frame discarded after its frame announce leaves its configuration
+active, and a size change at that announce has already cleared the written
+flags. A beat offered in the cycle in which the reset asserts may or may not
+be accepted, and it is discarded either way.
 
 A core reset in mid-traffic also leaves a prefix of the interrupted frame at
 the output. Beats accepted after ``core_rst_n`` falls and before

@@ -322,6 +322,21 @@ In a complete frame, row r of level 4 is therefore produced after input row
 32r + 61, and row r of level 5 after input row 64r + 125. Rows whose trigger
 lies beyond the last line come from the flush.
 
+At the largest frame the flush produces level 1 row 269, level 2 row 134,
+level 3 rows 66 and 67, level 4 rows 32 and 33 and level 5 rows 15 and 16.
+Stage 1 makes its row from 240 reads at one read every two cycles, and the
+first cell of level 4 row 32 reaches the adaptation state 599 core cycles
+after the frame's last beat is read. From then on the recursion of section
+5.5 sets the pace. It takes eight cycles for a cell of a written row and two
+for a cell of an unwritten row, so the 180 cells of the four grid rows take
+at least 1,440 cycles once every row has been written by an earlier frame.
+The state writes then end 2,069 cycles after the last beat is read, and the
+next start of frame is read 16 cycles later, when the expand holds its first
+columns, 2,085 cycles in all (run record 27). After a first frame, whose
+rows are all unwritten, the start of frame is read after 1,279 cycles.
+Cycles in which ``m_axis_tready`` stalls the output stop the flush and are
+not counted.
+
 5.5 Adaptation recursion
 ------------------------
 
@@ -464,9 +479,11 @@ view's clock-to-output, and figures that rest on it are estimates.
 A configuration packet of two beats sets all fields at once. The decoder
 collects a packet in a staging area, checks it at its last beat, and copies it
 into the shadow registers if it is whole and legal. The shadow registers
-become active when the next frame starts. The fields are listed below, and
-their bits, reset values, legal ranges and the acceptance rules are given in
-the Seabreeze-TMO Interface, section 4.
+become active at the next frame announce, when a start of frame beat is at the
+head of the FIFO and the previous frame's pyramid flush and state writes are
+done. ``FULL_RANGE`` follows when the beat is read (section 8.3). The fields
+are listed below, and their bits, reset values, legal ranges and the
+acceptance rules are given in the Seabreeze-TMO Interface, section 4.
 
 ================ ===================================================
 Field            Use
@@ -481,7 +498,7 @@ Field            Use
 ``FULL_RANGE``   output range of each channel (sections 4.4 and 8.3)
 ================ ===================================================
 
-A size change is a frame start at which the active ``WIDTH`` or ``HEIGHT``
+A size change is a frame announce at which the active ``WIDTH`` or ``HEIGHT``
 changes. It clears the written flags before the frame uses the grid.
 
 8.2 Frame geometry
@@ -556,10 +573,13 @@ Clock           Functional period     Shift period     Relation
 =============== ===================== ================ ========================
 
 In this document T_c is the functional ``core_clk`` period and T_s the
-functional ``s_axis_aclk`` period. Setup uncertainty is 0.3 ns and hold
-uncertainty 0.05 ns in both modes, with 5% OCV derates on top. Setup and hold
-are signed off at ss_100C_1v60, hold also at ff_n40C_1v95, and power and IR
-drop at tt_025C_1v80.
+functional ``s_axis_aclk`` period. Either clock may also run slower, in any
+ratio. The figures given in T_s and T_c then hold for the actual periods, and
+``core_rst_n`` needs 5 T_s + 4 T_c in every order unless T_c + d stays below
+T_s (section 10.4). Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns
+in both modes, with 5% OCV derates on top. Setup and hold are signed off at
+ss_100C_1v60, hold also at ff_n40C_1v95, and power and IR drop at
+tt_025C_1v80.
 
 9.2 Modes
 ---------
@@ -639,6 +659,8 @@ stream domain and ``core_rst_n`` for the core. Each internal reset asserts
 asynchronously and is released through a two-flop reset synchronizer
 (``tmo_reset_sync``) in that domain. Both clocks must run throughout a
 reset of either domain and until ``s_axis_tready`` rises again after it.
+Outside these times either clock may pause, and the block resumes where it
+stopped.
 
 The FIFO is not emptied by clearing a pointer across the crossing, because
 a Gray pointer that jumps by more than one code is misread on the other side.
@@ -677,7 +699,10 @@ flush then runs in four phases:
 The decoder discards any partial packet and drops pixel beats until the next
 start of frame, so the interrupted frame is cut short as in section 5.4.
 Configuration packets are accepted in the meantime. The active and shadow
-registers, the adaptation state and the written flags keep their values.
+registers, the adaptation state and the written flags keep their values. A
+grid flush that has begun runs to its end. A start of frame discarded after
+its frame announce leaves its configuration active, and a size change at that
+announce has already cleared the written flags.
 
 10.3 Core reset alone
 ---------------------
@@ -939,13 +964,14 @@ Both, ``core_rst_n`` first                   5 T_s + 4 T_c    105.1 ns
 ============================================ ================ =====================
 
 Where both resets are asserted, ``s_axis_aresetn`` keeps its own minimum and
-the last two rows give that of ``core_rst_n``. The shorter one applies only
-if ``s_axis_aresetn`` falls no later than ``core_rst_n``. The internal core
-reset then asserts at once, and the hold of section 10.4 keeps it asserted
-until ``core_rst_n`` rises. The last core reset step, which keeps a reset that
-the quiet flag asserts from being a runt pulse, therefore does not apply, and
-``core_rst_n`` needs to cover only the quiet handshake that it starts, so that
-the stream side is left as after a core reset alone.
+the last two rows give that of ``core_rst_n``. The shorter one applies only if
+``s_axis_aresetn`` falls no later than ``core_rst_n`` and T_c + d stays below
+T_s. The internal core reset then asserts at once, and the hold of section
+10.4 keeps it asserted until ``core_rst_n`` rises. The last core reset step,
+which keeps a reset that the quiet flag asserts from being a runt pulse,
+therefore does not apply, and ``core_rst_n`` needs to cover only the quiet
+handshake that it starts, so that the stream side is left as after a core
+reset alone.
 
 If ``s_axis_aresetn`` falls after ``core_rst_n``, it can assert the internal
 core reset too late for the hold. For example, with ``core_rst_n`` low from 0

@@ -72,6 +72,8 @@ not reached or the figure was not measured.
                             HOME empty)
    38   e7252c3             release, rev A PASS    +0.099           0         +0.104     --              0    --             `r26_metal_only_flag.rst`_
    39   e7252c3             release, rev B PASS    +0.288           0         +0.094     --              0    --             `r26_metal_only_flag.rst`_
+   40   d59f2b4             simulation, start of   --               --        --         --              --   --             `r27_start_of_frame_wait.rst`_
+                            frame wait
    ===  ==================  =====================  ===============  ========  =========  ==============  ===  =============  ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -97,6 +99,7 @@ not reached or the figure was not measured.
 .. _r24_base_layer_eco.rst: r24_base_layer_eco.rst
 .. _r25_release_1_2.rst: r25_release_1_2.rst
 .. _r26_metal_only_flag.rst: r26_metal_only_flag.rst
+.. _r27_start_of_frame_wait.rst: r27_start_of_frame_wait.rst
 
 The sign-off checks that need only the sources are recorded in
 ``r03_function_checks.rst``. The figures of the last whole sign-off runs are
