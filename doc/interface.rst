@@ -194,8 +194,8 @@ Skip      pixel                               pixel beat taken normally         
 4.3 Activation
 --------------
 
-The shadow registers become active at the frame announce, the cycle in
-which a start of frame beat is at the head of the FIFO and the previous
+The shadow registers become active at the frame announce, the first cycle
+in which a start of frame beat is at the head of the FIFO and the previous
 frame's pyramid flush and state writes are done (section 7.5). ``FULL_RANGE``
 follows some cycles later, when the decoder reads the beat once the expand
 holds the frame's first grid columns. No beat is read between the two. The
@@ -373,7 +373,7 @@ falls.
 When a start of frame reaches the head of the FIFO while the previous frame's
 pyramid flush or state writes are still pending, the start of frame waits
 until they have finished. The new configuration then becomes active at the
-frame announce, and the beat is taken, with ``FULL_RANGE``, once the expand
+frame announce. The beat is taken, and ``FULL_RANGE`` loaded, once the expand
 holds the grid columns for the first position of the frame (section 4.3).
 Beats behind it wait in the FIFO, and ``s_axis_tready`` falls if it fills. No
 beat is lost. After the last beat of a complete 1920 x 1080 frame is read,
